@@ -1,0 +1,625 @@
+Alderamin-LPM interface
+=======================
+
+Alderamin-LPM answers longest-prefix-match lookups for IPv4 and IPv6 routes of
+256 tenants. Each of the four packet-processing clusters owns one lookup pipe
+and offers at most one request per cycle. Software writes route commands over
+AXI4-Lite, and the update engine turns each command into row writes that it
+broadcasts to all four pipes. This document gives everything that is visible
+at the ports and in the registers, so that the design can be verified from it.
+All times are in cycles of ``clk`` unless an ``axi_clk`` cycle is named.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - description
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz
+   * - ``axi_clk``
+     - in
+     - AXI4-Lite clock, ``clk`` divided by 2 outside the block, rising edges aligned with every second rising edge of ``clk``
+   * - ``rst_n``
+     - in
+     - core reset, active low
+   * - ``axi_rst_n``
+     - in
+     - AXI4-Lite reset, active low
+   * - ``test_mode``
+     - in
+     - 1 in scan shift and capture; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - scan shift enable
+   * - ``scan_in[27:0]``
+     - in
+     - scan chain inputs (24 for the pipes, 4 for the top)
+   * - ``scan_out[27:0]``
+     - out
+     - scan chain outputs
+
+Both resets are sampled by two plain flip-flops in their own clock domain, so
+that both edges are synchronous. A reset takes effect two edges of its clock
+after the pin falls and ends two edges after the pin rises. A reset pulse must
+last at least four cycles of its own clock. The two clocks must reach the pins
+with their common rising edges within 20 ps of each other (see the integration
+notes).
+
+Lookup ports
+------------
+
+Each cluster N (0 to 3) has its own request and response ports, and cluster N
+is served by pipe N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``cN_req_valid``
+     - 1
+     - in
+     - request offered
+   * - ``cN_req_ready``
+     - 1
+     - out
+     - request taken at this edge when both are high; driven from a register
+   * - ``cN_req_tenant``
+     - 8
+     - in
+     - tenant
+   * - ``cN_req_family``
+     - 1
+     - in
+     - 0 for IPv4, 1 for IPv6
+   * - ``cN_req_addr``
+     - 128
+     - in
+     - destination address; IPv4 uses bits 31 to 0
+   * - ``cN_req_hash``
+     - 16
+     - in
+     - flow hash; not read by the base revision
+   * - ``cN_req_tag``
+     - 8
+     - in
+     - returned with the response
+   * - ``cN_rsp_valid``
+     - 1
+     - out
+     - response valid for one cycle; there is no ready
+   * - ``cN_rsp_tag``
+     - 8
+     - out
+     - the request's tag
+   * - ``cN_rsp_nexthop``
+     - 14
+     - out
+     - next-hop index, 0 for a miss
+   * - ``cN_rsp_level``
+     - 3
+     - out
+     - which table answered (see below)
+
+A request is taken at a rising edge of ``clk`` at which ``cN_req_valid`` and
+``cN_req_ready`` are both high. Its response is valid in the eighth cycle after
+that edge, so the cluster samples it at the eighth rising edge. Responses of one
+pipe come back in request order, one per request, and a pipe never stalls once
+a request is taken. Address bits 63 to 32 are read by neither family.
+
+``cN_req_ready`` is low only in these cases:
+
+* during a core reset, and after it until the table clear has passed the pipe
+  (about 260 cycles);
+* for one cycle for each write slot that reaches the pipe;
+* for one cycle for a read slot sent to this pipe when the request port was busy
+  in the cycle before (see `Read slots`_).
+
+.. list-table:: Response levels
+   :header-rows: 1
+
+   * - ``rsp_level``
+     - answered by
+   * - 0
+     - miss, next hop 0
+   * - 1
+     - the tenant's default route for the family
+   * - 2
+     - the short-prefix table
+   * - 3
+     - level 16 (a /16 leaf, or a /16 pushed into a chunk)
+   * - 4
+     - level 24
+   * - 5
+     - level 32
+
+Lookup result
+-------------
+
+Every table works on a 32-bit key. For IPv4 the key is ``addr[31:0]``. For
+IPv6 it is ``addr[95:64]``, the 32 bits below the tenant's /32 root, so an
+IPv6 route of prefix length *P* (32 to 64) has key length *P* - 32. An IPv6
+route, short or long, matches only when ``addr[127:96]`` equals the tenant's
+root and the root is valid.
+
+The result is the route of the longest key length that matches the key, among
+the routes of the request's tenant and family. A route of key length *L*
+matches when its top *L* key bits equal the request's. Where no route
+matches, the tenant's default for the family answers, and where that is not
+valid, the result is a miss. The IPv6 root route (key length 0) matches any key
+under the root and ranks below every longer route. An IPv6 request outside the
+root can only take the default.
+
+Example: tenant 7 has root 2001:db8::/32, the IPv6 default 1 and the root route
+2001:db8::/32 → 2. A lookup of 2001:db8:5::1 returns 2 at level 2, and
+2400:cb00::1 returns 1 at level 1.
+
+Route commands
+--------------
+
+A command is one or two 64-bit words. Software writes them as 32-bit AXI4-Lite
+writes into holding registers, and the write of the command's last half-word
+pushes the whole command into the 128-row command buffer. The engine executes
+commands one at a time, in buffer order.
+
+.. list-table:: Opcodes (word 0, bits 63 to 61)
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - words
+   * - 0
+     - none; refused
+     - 1
+   * - 1
+     - route add
+     - 1
+   * - 2
+     - route delete
+     - 2
+   * - 3
+     - tenant set
+     - 2
+   * - 4
+     - group set; reserved for the final revision, refused by the base
+     - 1
+   * - 5
+     - group route add; reserved for the final revision, refused by the base
+     - 1
+   * - 6, 7
+     - reserved; refused
+     - 1
+
+.. list-table:: Route add and the first word of a route delete
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:61
+     - opcode
+   * - 60:53
+     - tenant
+   * - 52
+     - family
+   * - 51:46
+     - key length, 0 to 32
+   * - 45:32
+     - next hop (ignored by a delete)
+   * - 31:0
+     - key; bits below the key length are ignored
+
+.. list-table:: Second word of a route delete
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - cover valid
+   * - 62:57
+     - cover key length
+   * - 56:43
+     - cover next hop
+   * - 42:0
+     - zero
+
+The cover is the route that covers the deleted one next, that is, the longest
+remaining route of the same tenant and family whose key length is shorter and
+whose prefix contains the deleted route. The engine does not check it. Only a
+cover of key length 16 or more is used. Where software names a wrong cover,
+later lookups may return it.
+
+.. list-table:: Tenant set
+   :header-rows: 1
+
+   * - word
+     - bits
+     - field
+   * - 0
+     - 63:61
+     - opcode
+   * - 0
+     - 60:53
+     - tenant
+   * - 0
+     - 52
+     - root valid
+   * - 0
+     - 31:0
+     - root, ``addr[127:96]`` of the tenant's IPv6 /32
+   * - 1
+     - 63
+     - IPv4 default valid
+   * - 1
+     - 62:49
+     - IPv4 default next hop
+   * - 1
+     - 48
+     - IPv6 default valid
+   * - 1
+     - 47:34
+     - IPv6 default next hop
+
+All other bits are zero. A tenant set replaces the tenant's root and both
+defaults. It leaves the tenant's routes in place.
+
+Command rules
+~~~~~~~~~~~~~
+
+* Adding a route that already exists (same tenant, family, key length and key)
+  replaces its next hop, at every level.
+* Deleting a route removes it, and lookups that it answered fall to the cover,
+  or to the short table, the default or a miss where the cover is shorter than
+  16.
+* A command is refused when its opcode is not 1, 2 or 3, when an IPv4 route has
+  key length 0, when the key length exceeds 32, when the level-16 bucket has no
+  matching or free way, when no free level-24 or level-32 chunk is left, when
+  the short table is full, or when a deleted route does not exist. A refused
+  command changes no table. The error register counts it and keeps the buffer
+  row and cause of the first refusal.
+* Each route of key length 16 or more and each short route takes resources as
+  follows: key length 1 to 15, and the IPv6 root route (key length 0), one
+  short-table entry; key length 16, a level-16 way; 17 to 24, a level-16 way and
+  the level-24 chunk under it; 25 to 32, in addition the level-32 chunk under
+  the level-24 entry. A chunk serves all routes below its parent entry, and is
+  released when the last of them is deleted.
+
+.. list-table:: Refusal causes
+   :header-rows: 1
+
+   * - cause
+     - meaning
+   * - 1
+     - opcode refused
+   * - 2
+     - key length refused
+   * - 3
+     - level-16 bucket full
+   * - 4
+     - no free level-24 chunk
+   * - 5
+     - no free level-32 chunk
+   * - 6
+     - short table full
+   * - 7
+     - deleted route not found
+
+Ordering
+~~~~~~~~
+
+A lookup sees exactly the row writes that reached its pipe before it. The engine
+fills a chunk before it writes the pointer to it, and releases a chunk only
+after its parent is rewritten, so a lookup taken while a command executes
+returns the result of the tables either before or after that command. Lookups
+taken in different pipes in the same cycle may differ during a command, because
+the slots reach the pipes up to four cycles apart. Once ``STATUS.busy`` reads
+0, every lookup taken afterwards returns the result of all commands pushed so
+far.
+
+AXI4-Lite registers
+-------------------
+
+The slave has 12 address bits and 32 data bits. A write is taken when
+``s_axi_awvalid`` and ``s_axi_wvalid`` are both high and no write response is
+waiting, and ``s_axi_awready`` and ``s_axi_wready`` then rise together for that
+one cycle. ``s_axi_bvalid`` follows in the next cycle and stays high until
+``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is high and no read
+response is waiting. ``s_axi_rvalid`` follows in the next cycle and stays high
+until ``s_axi_rready``. Reads and writes are independent of each other. A write
+with ``s_axi_wstrb`` other than 4'hF, a write to a read-only register and any
+access to an unmapped address return SLVERR (2'b10) and change nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - description
+   * - 0x000
+     - STATUS
+     - RO
+     - [7:0] free rows of the command buffer (0 to 128), [8] busy: a command is
+       waiting or executing, [9] clearing: a core reset or the table clear is in
+       progress
+   * - 0x004
+     - ERROR
+     - RO
+     - [15:0] refused commands, saturating, [22:16] buffer row of the first
+       refused command, [23] a refusal was recorded, [26:24] cause of the first
+       refusal; cleared by a core reset only
+   * - 0x008
+     - ID
+     - RO
+     - 32'h4C50_4D01 for the base revision
+   * - 0x010
+     - CMD0_LO
+     - RW
+     - bits 31:0 of word 0
+   * - 0x014
+     - CMD0_HI
+     - RW
+     - bits 63:32 of word 0; pushes a one-word command
+   * - 0x018
+     - CMD1_LO
+     - RW
+     - bits 31:0 of word 1
+   * - 0x01C
+     - CMD1_HI
+     - RW
+     - bits 63:32 of word 1; pushes a two-word command
+
+The holding registers read back as written. A write to CMD0_HI whose opcode
+field names a one-word command pushes word 0, and one that names a two-word
+command only holds it. A write to CMD1_HI pushes words 0 and 1 when CMD0_HI
+names a two-word command, and returns SLVERR otherwise. A push that finds fewer
+free rows than the command needs returns SLVERR, pushes nothing and leaves the
+holding registers as they are. The write response of a push is returned after
+the command is in the buffer, so a STATUS read issued after that response
+counts it.
+
+While a core reset or the table clear after it is in progress, the slave takes
+no write (``s_axi_awready`` and ``s_axi_wready`` stay low), and reads still
+work.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset alone
+     - The pipes drop every lookup in flight (no response), hold
+       ``cN_req_ready`` low and clear the short-prefix tables. The engine stops,
+       the command buffer is emptied and a half-written command is dropped. After
+       the reset ends, the engine clears the tenant directory, level 16 and both
+       bitmaps in 256 write slots, and each pipe's ready rises once the last of
+       them has passed it. Every lookup then misses until routes are written. The
+       AXI slave keeps answering reads, and takes no write until the clear has
+       ended.
+   * - AXI reset alone
+     - The slave drops any transaction in progress and any half-written command
+       (the holding registers read 0). Commands already pushed stay in the buffer
+       and execute, and lookups go on. While the reset lasts, the slave's ready
+       and valid outputs are low.
+   * - both together
+     - as a core reset, and the slave starts from reset
+
+Update bus of a pipe
+--------------------
+
+The pipes are identical partitions (``lpm_pipe``). Besides its copy of the
+lookup ports (``req_*``, ``rsp_*``, with ``req_addr[95:0]`` carrying
+``addr[127:64]`` in bits 95 to 32 and ``addr[31:0]`` in bits 31 to 0), each
+takes one slot per cycle at most from the top's update bus and returns read
+data to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - width
+     - direction
+     - description
+   * - ``upd_valid``
+     - 1
+     - in
+     - a slot is offered this cycle
+   * - ``upd_wr_target``
+     - 3
+     - in
+     - table written (see below), 0 for none
+   * - ``upd_wr_addr``
+     - 9
+     - in
+     - row written; for entry tables {chunk, entry[7:4], entry[3]}
+   * - ``upd_wr_data``
+     - 128
+     - in
+     - row data
+   * - ``upd_bm_we``
+     - 1
+     - in
+     - the bitmap of the written entry table is written too
+   * - ``upd_bm_addr``
+     - 7
+     - in
+     - bitmap row, {chunk, entry[7:5]}
+   * - ``upd_bm_data``
+     - 64
+     - in
+     - bitmap row data
+   * - ``upd_rd_target``
+     - 3
+     - in
+     - table read, 0 for none
+   * - ``upd_rd_addr``
+     - 9
+     - in
+     - row read
+   * - ``upd_rd_sel``
+     - 1
+     - in
+     - this pipe performs the read
+   * - ``upd_clear_last``
+     - 1
+     - in
+     - the last slot of the table clear
+   * - ``rbk_valid``
+     - 1
+     - out
+     - read data valid for one cycle
+   * - ``rbk_data``
+     - 128
+     - out
+     - read data, bits above the table's width zero
+
+.. list-table:: Targets
+   :header-rows: 1
+
+   * - code
+     - table
+     - row address
+     - data
+   * - 1
+     - tenant directory
+     - ``[7:0]`` tenant
+     - 63 bits
+   * - 2
+     - level 16
+     - ``[7:0]`` bucket
+     - 123 bits, three ways
+   * - 3
+     - level-24 entries
+     - ``[8:1]`` {chunk, entry[7:4]}, ``[0]`` entry[3] selects the high macro
+     - 8 entries of 16 bits
+   * - 4
+     - level-32 entries
+     - as level 24
+     - as level 24
+   * - 5
+     - short-prefix entry (write only)
+     - ``[4:0]`` entry index
+     - 44 bits
+   * - 6
+     - group table (write only); reserved for the final revision, ignored by the base
+     - ``[3:0]`` group
+     - 
+   * - 7
+     - clear (write only): tenant directory and level-16 row ``[7:0]`` and, for rows below 128, both bitmap rows ``[6:0]`` are written with zeros
+     - ``[7:0]``
+     - none
+
+A slot with a write target is a write slot. Every pipe drops its request ready
+for one cycle for it, and the slot then moves down the pipe like a lookup, so
+it writes each table at that table's own stage. A lookup therefore sees exactly
+the writes that entered its pipe before it, and a read sees every earlier
+write. The bitmap write of a slot goes to the bitmap of its entry table (target
+3 or 4) and is ignored for other targets.
+
+A slot may also carry a read of another table. Only the pipe whose
+``upd_rd_sel`` is high performs it and drives ``rbk_valid`` and ``rbk_data``.
+A slot whose read names the table that it writes performs the write and returns
+that row as it was before the write.
+
+Read slots
+~~~~~~~~~~
+
+A slot with only a read is a read slot, and only the selected pipe takes it. The
+pipe performs the read in the first cycle after the slot's arrival in which it
+takes no request. If a request is taken in that cycle, the pipe drops its ready
+for the next cycle and reads then. A read slot therefore costs at most one
+lookup in one pipe, and none where that pipe is idle. The engine sends no
+further slot until the read data has returned.
+
+Tables
+~~~~~~
+
+.. list-table:: Tenant directory row (target 1)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - IPv4 default next hop
+   * - 14
+     - IPv4 default valid
+   * - 28:15
+     - IPv6 default next hop
+   * - 29
+     - IPv6 default valid
+   * - 61:30
+     - IPv6 root, ``addr[127:96]``
+   * - 62
+     - root valid
+
+.. list-table:: Level-16 way w (0 to 2) at bits 41w+40 to 41w of the bucket row (target 2)
+   :header-rows: 1
+
+   * - bits of the way
+     - field
+   * - 13:0
+     - next hop, or the level-24 chunk in bits 3:0 for a pivot
+   * - 29:14
+     - ``key[31:16]``
+   * - 37:30
+     - tenant
+   * - 38
+     - family
+   * - 40:39
+     - kind: 0 empty, 1 next hop, 2 pivot, 3 group (final revision)
+
+The bucket of a /16 is
+
+``bucket = key[23:16] ^ {key[28:24], key[31:29]} ^ {tenant[2:0], tenant[7:3]} ^ {7'b0, family}``
+
+and a way matches when its kind is not empty and its family, tenant and
+``key[31:16]`` equal the request's.
+
+.. list-table:: Chunk entry (targets 3 and 4), lane l at bits 16l+15 to 16l
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - next hop, or the level-32 chunk in bits 3:0 for a level-24 pivot
+   * - 15:14
+     - kind: 0 empty, 1 next hop, 2 pivot (level 24 only), 3 group (final revision)
+
+Entry *i* (0 to 255) of chunk *c* lies in row {c, i[7:4]} of the low macro when
+``i[3]`` is 0 and of the high macro when it is 1, in lane ``i[2:0]``. Level 24
+is indexed by ``key[15:8]`` and level 32 by ``key[7:0]``.
+
+The bitmap of a level has two bits for each entry: entry *i* of chunk *c* is at
+bits 2j+1 to 2j of bitmap row {c, i[7:5]}, with j = ``i[4:0]``. The code gives
+the route's origin: 0 none, 1 the /16 above the chunk (level 3), 2 a level-24
+route (level 4), 3 a level-32 route (level 5). A next-hop entry with code 0
+reports its own level. The bitmap of a pivot entry is not read.
+
+.. list-table:: Short-prefix entry (target 5)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - next hop
+   * - 15:14
+     - kind: 0 free, 1 next hop, 3 group (final revision)
+   * - 19:16
+     - key length, 0 to 15
+   * - 34:20
+     - prefix, ``key[31:17]``; bits below the length are zero
+   * - 42:35
+     - tenant
+   * - 43
+     - family
+
+A kind-3 entry reads as a next hop in the base revision, at every level.
