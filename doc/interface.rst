@@ -386,7 +386,14 @@ counts it.
 
 While a core reset or the table clear after it is in progress, the slave takes
 no write (``s_axi_awready`` and ``s_axi_wready`` stay low), and reads still
-work.
+work. The ready outputs are registers, so a write whose ready had already risen
+when the core reset began is taken in the first ``axi_clk`` cycle of the reset,
+answered with SLVERR, and changes nothing.
+
+The slave takes a write at most every third ``axi_clk`` cycle, and a push of a
+two-word command holds its ready one cycle longer while the first row is
+written. Offsets must match exactly: an address with bit 1 or bit 0 set is
+unmapped.
 
 Resets
 ------

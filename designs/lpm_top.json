@@ -1,0 +1,89 @@
+{
+  "top": "lpm_top",
+  "files": [
+    "rtl/lib/lpm_pkg.sv",
+    "rtl/lib/lpm_clock_gate.sv",
+    "rtl/lib/lpm_reset_sync.sv",
+    "rtl/lib/lpm_regfile_128x64.sv",
+    "rtl/lib/lpm_sram_128x64.sv",
+    "rtl/lib/lpm_sram_256x128.sv",
+    "rtl/lib/lpm_sram_256x64.sv",
+    "rtl/pipe/*.sv",
+    "rtl/top/lpm_engine_pkg.sv",
+    "rtl/top/*.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "lpm_tb",
+    "files": [
+      "tb/lpm_tb_pkg.sv",
+      "tb/lpm_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/model_vectors.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=levels",
+      "+test=vectors",
+      "+test=resets",
+      "+test=axi",
+      "+test=updates",
+      "+test=review",
+      "+test=chunks",
+      "+test=tenants",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/lpm_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeregfile_128x64",
+    "lpm_pipe"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/lpm_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and who worked concrete cases through it. A second
+reading of the plan later added cases S1 to S5. Each row gives the failing
+case, its severity, the fix now in the design, and the test or run that covers
+it. Bench runs are named by their ``+test=`` plusarg.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - 10.1.2.0/24 then 10.1.0.0/16 rewrote the level-16 pivot as a leaf, so
+       10.1.2.9 answered at level 16. 10.1.0.0/20 over 10.1.2.16/28 did the same
+       one level down and leaked the level-32 chunk.
+     - high
+     - A pivot keeps its pointer and the route is pushed into the child's
+       inherited entries at both levels. Shadows hold inherited or own length,
+       and chunk tables hold parent and inherited route.
+     - bench ``review`` (/24 then /16, /28 then /20, lookups at every level);
+       model tests; update model A
+   * - R2
+     - Changing one /24's next hop read the row from pipe 0 and wrote it, so
+       pipe 0 lost two lookups per row.
+     - high
+     - Pointers live in the top's chunk tables, bitmaps come from the shadows,
+       full rows are written without a read, and a read rides on a write slot
+       or takes an idle cycle of the selected pipe.
+     - bench ``load`` prints the lookups lost per row written
+   * - R3
+     - A tenant command needs about 73 bits and a delete with its cover about
+       69, more than one 64-bit word.
+     - high
+     - Commands are one or two 64-bit words, pushed by their last AXI write.
+     - bench ``axi`` and ``review`` push two-word commands and abandon a
+       half-written one
+   * - R4
+     - With root 2001:db8::/32, ::/0 → 1 and 2001:db8::/32 → 2 sharing one
+       field, either 2001:db8:5::1 or 2400:cb00::1 came back wrong.
+     - high
+     - The root route is a short entry of length 0, gated by the root match,
+       below every longer short route and above the default.
+     - bench ``levels`` and ``review`` (root route alone, default alone, both)
+   * - R5
+     - Adding 10.1.32.0/19 took four entry-row slots sharing one bitmap row;
+       a bitmap sent whole with the first slot gave 10.1.56.1 the old next hop
+       at level 24.
+     - medium
+     - Each slot writes the bitmap row as it stands after its own entry row,
+       computed from the shadows.
+     - bench ``load`` and ``review`` check every response against the table
+       state at its acceptance
+   * - R6
+     - An AXI reset alone cleared the write pointer, and the engine then ran
+       stale rows. A core reset alone cleared only the read pointer and
+       replayed old commands.
+     - high
+     - A core reset clears both pointers and a half-written command, an AXI
+       reset only the slave and a half-written command, and no write is taken
+       until the clear ends.
+     - bench ``resets``
+   * - R7
+     - A closed clock gate kept a short entry through a core reset, and pipe 3's
+       ready rose before the first clear slot reached it.
+     - high
+     - Clock gates pass the clock in reset, and a pipe's ready stays low until
+       the clear's last slot, flagged on the bus, has passed it.
+     - bench ``resets`` (request in the first cycle of ready); four-state
+       simulation after reset
+   * - R8
+     - With every level-32 chunk in use, adding 10.2.5.0/28 filled a level-24
+       chunk, then was refused and leaked it. Only the last error was visible.
+     - medium
+     - Every resource is checked before the first slot, and the error register
+       keeps a sticky count and the first refusal's row and cause.
+     - bench ``review`` (no chunk at either level, full bucket, full short
+       table, tables unchanged, error register)
+   * - R9
+     - The middle column stacks 169.2 um of macros, leaving 0.8 um of a 180 um
+       partition for keep-outs under a 10 um north band.
+     - high
+     - No north band; the partition height is the tallest column plus its
+       keep-outs, and the port registers sit at the north ends of the strips.
+     - floorplan check in CI (keep-outs, macros inside the core, orientation)
+   * - R10
+     - The split of the 520 ps response budget between the partition and the
+       top left the top's clock latency to the partitions unplaced.
+     - medium
+     - The top's tree brings each partition's clock pin early by the
+       partition's insertion delay, so that all registers arrive within 30 ps
+       of the top's mean.
+     - flat timing script and the top's clock check, every mode and corner
+   * - R11
+     - At 0.11 to 0.13 um2 a cell, a 108 um wide partition started near 30%
+       utilization, and narrowing it broke 2:1.
+     - medium
+     - The top moves to a west column, the south strip keeps only the bus, and
+       the partition width comes from the first synthesis.
+     - first synthesis and floorplan record in runs/; utilization and aspect
+       checks
+   * - R12
+     - With about 2,900 flops per partition, four chains each gave chains of
+       650 to 1,250 flops, and the final revision cannot add pins.
+     - medium
+     - Six chains per partition and four at the top, on 28 scan pins.
+     - scan shift simulation through every chain; chain-length check
+   * - S1
+     - Re-adding 10.1.2.0/24 with a new next hop found the entry's own length
+       not shorter than 24, so lookups kept the old one with no error.
+     - high
+     - A route overwrites covered entries of its own length or shorter,
+       inherited ones and those in child chunks included. Adding an existing
+       route replaces its next hop at every level.
+     - bench ``review`` (re-add at every level); model tests
+   * - S2
+     - The engine tracked only free short entries, so re-adding 10.0.0.0/8 took
+       a second entry and a delete could not find it.
+     - high
+     - The top keeps each short entry's family, tenant, prefix and length. An
+       add reuses a matching entry, a delete clears it.
+     - bench ``review`` (add, re-add, delete of a /8); model tests
+   * - S3
+     - An AXI reset falling just before an edge reached some slave flops inside
+       their setup window through the synchronizer's asynchronous clear.
+     - medium
+     - Both reset edges are synchronized by plain flops, and a reset pulse must
+       last four cycles of its clock.
+     - bench ``resets``; the crossing check of the reset synchronizers
+   * - S4
+     - Same-edge paths between ``clk`` and ``axi_clk`` had no margin for the
+       skew between the two clock pins, so 40 ps of chip skew broke hold.
+     - medium
+     - The constraints add 20 ps of pin-to-pin skew to the setup and hold
+       uncertainty between the clocks, and the integration notes give 20 ps as
+       a limit on the chip.
+     - sign-off timing in every mode; integration notes
+   * - S5
+     - Deleting 10.1.3.0/24 beside 10.1.2.128/25 left every level-24 shadow
+       inherited, so the chunk was released under a live level-32 chunk and
+       10.1.2.200 fell to the /16.
+     - high
+     - A level-24 chunk is released only when its entries all inherit and no
+       level-32 chunk in use names it as parent.
+     - bench ``review``; model tests
+
+One remark needed no change to the plan: the constraints take ``axi_clk`` as
+aligned with ``clk`` at the pins, which the chip's divider and tree must
+guarantee. Case S4 puts a number on that requirement.

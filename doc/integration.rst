@@ -1,0 +1,71 @@
+Integration notes
+=================
+
+These notes are for the chip team that places Alderamin-LPM. The block is one
+hard macro, ``lpm_top``, with four copies of the partition ``lpm_pipe`` inside.
+Its pins, timing views and layout come from ``make handoff``. The port list and
+register map are in the interface document.
+
+Clocks
+------
+
+``clk`` (1.0 GHz) enters at the middle of the south edge and ``axi_clk``
+(500 MHz) on the west edge. ``axi_clk`` must be ``clk`` divided by 2 by the
+chip, with its rising edges aligned to every second rising edge of ``clk`` at
+our pins. Our constraints time the paths between the two clocks as synchronous
+and allow 20 ps of skew between the two pins on top of the uncertainty, so the
+chip's clock tree must deliver the common edges within 20 ps of each other at
+every corner. Outside that window commands and buffer counts can be corrupted,
+and a slower clock does not help.
+
+The block balances its own tree, including the partitions' clock pins, so that
+every register it owns arrives within 30 ps of the mean. Port budgets count from
+that mean arrival.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` may be asserted and released at any time, as the
+block synchronizes both edges itself. Each low pulse must last at least four
+cycles of its own clock. After ``rst_n`` is released, the table clear takes
+about 260 cycles, during which the request ready outputs stay low and the AXI
+port takes no write. ``test_mode`` must be 0 in mission mode, because it
+bypasses the reset synchronizers.
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge
+     - budget outside the block
+   * - ``cN_req_*``, ``cN_rsp_*``
+     - north, above pipe N
+     - 450 ps each way on ``clk``
+   * - ``s_axi_*``
+     - west
+     - 1.0 ns each way on ``axi_clk``
+   * - ``rst_n``, ``axi_rst_n``, ``test_mode``, ``scan_*``
+     - west
+     - 3.0 ns each way in the test modes
+   * - ``clk``
+     - south, middle
+     - 
+   * - ``axi_clk``
+     - west
+     - 
+
+Responses have no ready, so every cluster must take every response. Drivers
+are taken as BUFx4_ASAP7_75t_R, and loads as 5 fF on cluster and test ports and
+10 fF on AXI ports.
+
+Routing and power
+-----------------
+
+The block routes on M1 to M7. Over its whole outline it leaves a third of the
+M7 tracks free for the chip's packet fabric, which may route there without
+blockage. Supply pins are M7 straps. The block's static drop stays within 3% of the
+supply per rail, measured from its M7 pins, split as 2.0% inside a partition
+and 1.0% at the top. The chip's grid above M7 adds its own drop.

@@ -1,0 +1,385 @@
+Alderamin-LPM specification
+===========================
+
+Alderamin-LPM is the DPU's tenant route lookup engine. It keeps one set of
+IPv4 and IPv6 routing tables for 256 tenants and answers longest-prefix-match
+lookups from the four packet-processing clusters at once. Each cluster owns a
+lookup pipe, and the four pipes hold identical copies of the tables. Software
+writes route commands over AXI4-Lite, and an update engine at the top turns
+each command into row writes that it broadcasts to every pipe.
+
+The block is built in ASAP7 with the kit's fakeram macros and closes at
+1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It has two levels: the
+partition ``lpm_pipe``, hardened once and placed four times, and the top
+``lpm_top``. Ports, registers, command formats and the update bus are given in
+the interface document, which is the reference for verification. This
+document explains how the design works and how its sizes and margins were
+chosen.
+
+Lookup
+------
+
+A pipe takes one request per cycle and answers it eight cycles later. Every
+table works on a 32-bit key. For IPv4 that is the address itself. For IPv6 it
+is ``addr[95:64]``, the 32 bits below the tenant's /32 root, so that /48, /56
+and /64 routes become key lengths 16, 24 and 32 and use the same tables as
+IPv4. An IPv6 result counts only when ``addr[127:96]`` equals the tenant's
+root. Address bits 63 to 32 are read by neither family, so the top does not
+pass them to the pipes.
+
+The tables of a pipe are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - table
+     - macro
+     - contents
+   * - tenant directory
+     - fakeram_256x64
+     - per tenant: IPv6 root and its valid bit, IPv4 and IPv6 defaults
+   * - level 16
+     - fakeram_256x128
+     - hash buckets of three ways, each a /16 leaf or a pivot to a level-24 chunk
+   * - level-24 entries
+     - 2 x fakeram_256x128
+     - 16 chunks of 256 entries, indexed by ``key[15:8]``
+   * - level-24 bitmap
+     - fakeram7_128x64
+     - two bits per entry giving the origin of the entry's route
+   * - level-32 entries and bitmap
+     - as level 24
+     - 16 chunks under level-24 pivots, indexed by ``key[7:0]``
+   * - short prefixes
+     - flip-flops
+     - SHORT_ENTRIES entries of about 45 bits, compared in parallel
+
+A level-16 bucket is chosen by a hash of the family, tenant and
+``key[31:16]``. Each way stores the whole 25-bit key, so a way matches on
+equality alone and any hash will do. We picked a plain XOR of rotated bytes
+because it fits in one gate level ahead of the macro's address pins.
+
+Routes of key length 16 and more are pivot-pushed. Every entry of a chunk holds
+the longest route of length 16 or more that covers it, so a lookup never
+backtracks. The bitmap says whether that route is the /16 above the chunk, a
+level-24 route or a level-32 route, which gives the hit level without storing
+lengths in the entries. Routes of key length 1 to 15 live in the short-prefix
+table, which every lookup compares in full and reduces to the longest hit. The
+IPv6 route equal to the tenant's root is a short entry of length 0, which
+matches anything under the root and ranks below every longer short entry. The
+tenant directory holds only the true defaults, 0.0.0.0/0 and ::/0.
+
+Pipeline
+~~~~~~~~
+
+The request is taken into the port registers at edge 0 and moves one stage per
+cycle. The pipe never stalls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work in the cycle before the edge
+   * - 0
+     - S0
+     - request into the port registers
+   * - 1
+     - S1
+     - key select, bucket hash, tenant directory and level-16 addresses; short-table compare into a hit vector
+   * - 2
+     - S2
+     - tenant and level-16 rows registered; first half of the short reduction
+   * - 3
+     - S3
+     - root compare, way compare and select, level-24 address; short result and best so far registered
+   * - 4
+     - S4
+     - level-24 rows registered
+   * - 5
+     - S5
+     - lane and bitmap select, level-32 address; best so far updated
+   * - 6
+     - S6
+     - level-32 rows registered
+   * - 7
+     - S7
+     - lane select and final choice into the response registers
+
+The cluster samples the response at edge 8. Every macro output goes into a
+register before any logic. Each level's read feeds a compare and a select into
+the next macro's address, and without that register the path would carry the
+macro's 218 ps clock-to-output (240 ps with the 10% derate of its typical-only
+view) as well as the wire between macro columns.
+
+The final choice takes, from the top: a level-32 hit, a level-24 hit, a
+level-16 hit (a leaf, or a /16 pushed into a chunk), the longest short-table
+hit (the root route last), the tenant's default, and a miss.
+
+Updates
+-------
+
+A command is one or two 64-bit words. The last AXI4-Lite write of a command
+pushes it into the command buffer, a fakeregfile_128x64 whose write port runs
+on ``axi_clk`` and read port on ``clk``. The update engine runs on ``clk``,
+takes one command at a time, and checks every resource the command needs
+before its first write, so that a refused command changes nothing.
+
+The engine keeps what it needs to plan writes without reading pointers back
+from the pipes:
+
+* two shadows (fakeram_256x64), one per chunk level, with 4 bits per entry:
+  inherited from above, or the entry's own route length;
+* two chunk tables in flip-flops, giving for each chunk whether it is in use,
+  its parent (a level-16 way, or a level-24 chunk and entry) and the route it
+  inherits;
+* a copy of each short entry's family, tenant, prefix and length, so that a
+  re-added short route replaces its entry and a delete finds it.
+
+A route of length 17 to 24 needs a level-24 chunk under its /16. Where the
+level-16 way is not yet a pivot, the engine takes a free chunk, fills all its
+rows with the /16 pushed down (or empty), and only then rewrites the way as a
+pivot. Routes of 25 to 32 do the same one level down. Within a chunk, the
+route overwrites every covered entry that holds a route of its own length or
+shorter, so adding an existing route replaces its next hop. A covered pivot
+keeps its pointer, and the route is pushed on into the child chunk's inherited
+entries. A delete restores the covered entries to the cover that the command
+names. A chunk whose entries all inherit, and which has no child chunk in use,
+is released by first rewriting its parent as a leaf with the covering route,
+and only then returned to the free list.
+
+Bitmap rows are computed from the shadows and chunk tables. A bitmap row covers
+32 entries and so spans four entry rows, and each slot writes the bitmap row as
+it stands after that slot's entry row.
+
+Slots
+~~~~~
+
+The broadcast bus carries at most one slot per cycle: a row write, its bitmap
+row, and optionally a read of another macro. A register stage sits below each
+partition, so the pipes see a slot up to four cycles apart. Each pipe takes
+one cycle of notice, so its request ready stays a register. A write slot then
+moves down the pipe like a lookup and writes each table at the stage where a
+lookup would read it. Slots and lookups therefore reach every macro in the
+order in which they entered, a lookup sees exactly the writes that entered
+before it, and a read sees every earlier write. With chunks filled before
+their pointers swap, no lookup sees a partial table.
+
+Only a row that changes in part needs its current contents. Such a read rides
+on a write slot of another macro where it can, and otherwise takes a cycle in
+which the selected pipe has no request. Only when that pipe is busy in every
+cycle does a read cost one lookup, so a partial row changed under full load
+costs one cycle more than the requirement's one cycle per row written. The
+bench's run with updates under full load reports the lookups lost per row.
+
+After a core reset the engine clears the tenant directory, level 16, both
+bitmaps and both shadows in 256 slots, and the reset clears the short tables and
+the chunk tables. A pipe's ready stays low until the clear's last slot has
+passed it, so every lookup misses until routes are written.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - sinks
+   * - ``clk``
+     - port, middle of the south edge
+     - 1.0 ns
+     - pipes, update engine, command buffer read port
+   * - ``axi_clk``
+     - port, west edge; ``clk`` divided by 2 outside the block
+     - 2.0 ns
+     - AXI4-Lite slave, command buffer write port
+
+``axi_clk`` is synchronous to ``clk``. The constraints declare it as a clock
+generated from ``clk`` divided by 2 at its own port, and paths between the two
+are timed as ordinary synchronous paths. The chip delivers the two clocks at
+separate pins, so the constraints add a pin-to-pin skew allowance of 20 ps to
+the setup and hold uncertainty between them, and the integration notes state
+the same 20 ps as a limit on the chip's clock tree. The top's tree balances the
+``axi_clk`` sinks against the ``clk`` sinks.
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
+sampled by two plain flip-flops in its own domain, so both edges of the reset
+are synchronous and no register sees the raw pin. Registers use the
+synchronized reset synchronously, because the ASAP7 scan flops have no
+asynchronous reset. A reset pulse must last four cycles of its clock. The
+interface document gives what each reset does alone. Clock gates pass the
+clock during reset, so that gated registers such as the short table are
+cleared. In the test modes ``test_mode`` bypasses the synchronizers.
+
+Scan is full. Chains are stitched by location after a first global placement,
+each in one clock domain and at most about 600 flops long. A partition has six
+chains on ``scan_in[5:0]`` and ``scan_out[5:0]``, and the top has three on
+``clk`` and one on ``axi_clk``, so the top's ``scan_in[27:0]`` and
+``scan_out[27:0]`` serve 28 chains. The pins are sized for the final revision,
+which keeps them. Shift runs at 100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk``
+     - ``axi_clk``
+   * - func
+     - 0
+     - 0
+     - 1.0 ns
+     - 2.0 ns
+   * - shift
+     - 1
+     - 1
+     - 10 ns
+     - 10 ns
+   * - capture
+     - 1
+     - 0
+     - 10 ns
+     - 10 ns
+
+Budgets
+-------
+
+Timing closes at SS with 5% OCV on cells and nets, 10% on the SRAMs (their
+views are typical only), 30 ps of setup and 8 ps of hold uncertainty, and hold
+also at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - derivation
+   * - cluster ports at the top
+     - 450 ps outside, each way
+     - the clusters sit next to the engine
+   * - cluster ports at a partition
+     - 550 ps outside, each way
+     - 450 ps plus 100 ps for the top's port buffer and wire
+   * - response register to die pin
+     - 520 ps
+     - 1000 - 450 - 30 ps, counted from the mean register arrival
+   * - partition registers against the top's mean clock arrival
+     - within 30 ps
+     - the port budgets count from that mean, so the top's tree brings each partition's clock pin early by the partition's own insertion delay
+   * - AXI4-Lite ports
+     - 1.0 ns outside, each way, on ``axi_clk``
+     - distant fabric
+   * - scan and test ports
+     - 3.0 ns outside, each way
+     - 10 ns shift period
+   * - macro to row register
+     - 240 ps plus wire
+     - 218 ps clock-to-output with 10% derate
+   * - row register to next macro address
+     - 915 ps less clock skew
+     - 1000 ps less 30 ps uncertainty and 55 ps macro setup with its derate
+   * - latency
+     - 8 cycles, 10 in the final revision
+     - the pipeline table; the final revision adds two stages
+   * - throughput
+     - 4 lookups per cycle with no updates
+     - less one cycle in every pipe per row written
+   * - SLVT
+     - at most 32% of cells at each level
+     - leakage at SS
+
+Sizes
+~~~~~
+
+The macros of a partition are five fakeram_256x128 (16.72 x 84.0 um), one
+fakeram_256x64 (16.72 x 42.0 um) and two fakeram7_128x64 (16.72 x 21.6 um),
+8,447 um2 in all. The top holds two fakeram_256x64 shadows and the
+fakeregfile_128x64 command buffer (8.36 x 33.6 um).
+
+The partition's height is set by its tallest macro column, the middle one:
+42.0 + 21.6 + 21.6 + 84.0 = 169.2 um, plus the keep-outs at its ends. Its
+width is set from the first synthesis, so that standard-cell area over the core
+less macros and keep-outs is 50%. The die is then the west top column, four
+partitions with channels of at most 12 um, and the two strips above and below
+them, near 2:1.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+     north edge:      c0_* pins      c1_* pins      c2_* pins      c3_* pins
+    +-------+-------------------------------------------------------------+
+    | top   | port buffers                                                |
+    | AXI,  +-------------+--+-------------+--+-------------+--+----------+
+    | cmd   | u_pipe0     |  | u_pipe1     |  | u_pipe2     |  | u_pipe3  |
+    | buf,  |             |  |             |  |             |  |          |
+    | shad- |             |  |             |  |             |  |          |
+    | ows,  +-------------+--+-------------+--+-------------+--+----------+
+    | engine| update bus, read-back, a register stage per pipe            |
+    +-------+-------------------------------------------------------------+
+     west edge: s_axi_*, axi_clk, rst_n, axi_rst_n, test_mode, scan_*    clk: middle of the south edge
+
+The top column along the west edge holds the AXI slave and the reset logic
+beside their pins, the command buffer, the two shadows, the chunk tables and
+the engine. The update bus leaves its south-east corner and runs east along the
+south strip with a register stage under each partition's south edge, and the
+read-back bus returns along it. ``clk`` enters at the middle of the south edge,
+which halves the trunk to the outer partitions.
+
+Each partition has three macro columns with two logic strips between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - macros, north to south
+     - pins face
+   * - west, MY
+     - level 16, level-32 low
+     - east
+   * - middle
+     - tenant directory, level-32 bitmap, level-24 bitmap, level-32 high
+     - west, but the level-24 bitmap east
+   * - east, R0
+     - level-24 low, level-24 high
+     - west
+
+Requests enter over the west half of the partition's north edge and responses
+leave over the east half, so data flows in at the north-west and out at the
+north-east. The left strip holds the request registers, the hash, the tenant
+and level-16 compare, the level-32 select and the final choice. The right
+strip holds the short table, the level-24 select and the response registers.
+Signals cross the middle column on M5 and M6, which the macros leave free. The
+cluster pins are on M5 in the order of the die pins above them. Update,
+read-back, reset, scan and clock pins are on the south edge.
+
+Partitions route on M1 to M6 and the top on M1 to M7. Over a partition the top
+has only M7, which is vertical, so every east-west top net stays in the top
+column or the two strips. A third of the M7 tracks over the whole outline is
+kept free for the chip's packet fabric by routing blockages.
+
+Power
+-----
+
+Each partition has M1 and M2 rails with M5 and M6 straps, and its supply pins
+on M6. The top's M7 straps run across the die, join the partitions' M6 pins
+and feed the top's own grid. The 3% static IR limit per rail is shared out as
+2.0% inside a partition and 1.0% at the top, because the drops add. The
+analysis takes 2.0 mW for each fakeram_256x128 and 1.0 mW for every other
+SRAM, so 13 mW of macro power in a partition and 3 mW at the top.
+
+Final revision
+--------------
+
+The base revision carries what ECMP needs. ``req_hash`` reaches every pipe,
+the update bus can address a 16-entry group table in each pipe, the command
+format can name a group, and entry kind 3 is reserved for it. The final
+revision adds the group table (base and size of 16 groups, in flip-flops) and
+two stages after S7: the member from the flow hash and the group size, then the
+next hop from the group's base and the member. Latency becomes 10 cycles. The
+outline, partition placements and all pins stay as they are, and the partition
+outline leaves room for its utilization to rise to about 54%.

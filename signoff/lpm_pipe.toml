@@ -1,0 +1,77 @@
+include = "signoff/lpm_pipe.limits.toml"
+design = "designs/lpm_pipe.json"
+
+[files]
+synth = "build/lpm_pipe/synth/lpm_pipe.v"
+def = "build/lpm_pipe/final/lpm_pipe.def"
+gds = "build/lpm_pipe/final/lpm_pipe.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["rtl/models/fakeram7_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lpm_pipe/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lpm_pipe/shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/lpm_pipe/capture.sdc"]
+
+# Port budgets of the partition, derived in the specification's budget table:
+# the cluster ports keep 550 ps outside, the update bus and read-back ports
+# face the top's stage register under the partition's south edge.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.25]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "req_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["func"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement"
+
+[[allow]]
+what = "unread_input"
+names = ["req_hash", "test_mode"]
+reason = "the flow hash is read only by the final revision's member select; test_mode has no reset synchronizer to bypass inside the partition"
