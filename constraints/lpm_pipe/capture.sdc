@@ -1,0 +1,3 @@
+# lpm_pipe scan capture
+set scan_shift 0
+source [file join [file dirname [info script]] test.sdc]

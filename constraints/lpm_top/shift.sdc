@@ -1,0 +1,3 @@
+# lpm_top scan shift
+set scan_shift 1
+source [file join [file dirname [info script]] test.sdc]

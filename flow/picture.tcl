@@ -1,0 +1,20 @@
+# layout picture of a saved stage, from its DEF (openroad, QT_QPA_PLATFORM=offscreen)
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  read_lef $::env(PARTITION_VIEWS)/lpm_pipe.lef
+}
+read_def $::env(PICTURE_DEF)
+
+# cells and macros over the grid's straps, without the rails
+gui::show [join [list \
+  "gui::fit" \
+  "gui::set_display_controls {Nets/Power} visible false" \
+  "gui::set_display_controls {Nets/Ground} visible false" \
+  "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"] "; "] false
