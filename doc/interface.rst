@@ -535,7 +535,10 @@ write. The bitmap write of a slot goes to the bitmap of its entry table (target
 A slot may also carry a read of another table. Only the pipe whose
 ``upd_rd_sel`` is high performs it and drives ``rbk_valid`` and ``rbk_data``.
 A slot whose read names the table that it writes performs the write and returns
-that row as it was before the write.
+the written row as it was before the write, whatever its read address says. For
+targets 3 and 4 the table is both entry macros, so such a slot cannot read the
+other macro of its level. The engine sends a read of another row of a written
+table as a slot of its own.
 
 Read slots
 ~~~~~~~~~~

@@ -1,0 +1,381 @@
+"""Command-level reference model of Alderamin-LPM."""
+
+from dataclasses import dataclass
+
+SHORT_ENTRIES = 24
+CHUNKS = 16
+WAYS = 3
+BUFFER_ROWS = 128
+
+OP_ROUTE_ADD = 1
+OP_ROUTE_DELETE = 2
+OP_TENANT_SET = 3
+TWO_WORD_OPCODES = (OP_ROUTE_DELETE, OP_TENANT_SET)
+
+CAUSE_OPCODE = 1
+CAUSE_LENGTH = 2
+CAUSE_BUCKET_FULL = 3
+CAUSE_NO_CHUNK24 = 4
+CAUSE_NO_CHUNK32 = 5
+CAUSE_SHORT_FULL = 6
+CAUSE_NOT_FOUND = 7
+
+LEVEL_MISS = 0
+LEVEL_DEFAULT = 1
+LEVEL_SHORT = 2
+LEVEL_16 = 3
+LEVEL_24 = 4
+LEVEL_32 = 5
+
+REG_CMD0_LO = 0x010
+REG_CMD0_HI = 0x014
+REG_CMD1_LO = 0x018
+REG_CMD1_HI = 0x01C
+
+OKAY = 0
+SLVERR = 2
+
+
+class CoverError(ValueError):
+    """A delete names a cover that is not the true one."""
+
+
+def prefix_mask(length):
+    length = min(length, 32)
+    return ((1 << length) - 1) << (32 - length)
+
+
+def level_of(length):
+    if length < 16:
+        return LEVEL_SHORT
+    if length == 16:
+        return LEVEL_16
+    if length <= 24:
+        return LEVEL_24
+    return LEVEL_32
+
+
+def slash16_bucket(slash16):
+    family, tenant, key16 = slash16
+    return bucket_of(family, tenant, key16 << 16)
+
+
+def bucket_of(family, tenant, key):
+    key_hi = (key >> 24) & 0xFF
+    rotated_key = ((key_hi & 0x1F) << 3) | (key_hi >> 5)
+    rotated_tenant = ((tenant & 0x7) << 5) | (tenant >> 3)
+    return ((key >> 16) & 0xFF) ^ rotated_key ^ rotated_tenant ^ family
+
+
+# command words
+
+def route_add_word(tenant, family, length, key, next_hop):
+    return ((OP_ROUTE_ADD << 61) | (tenant << 53) | (family << 52)
+            | (length << 46) | (next_hop << 32) | (key & 0xFFFFFFFF))
+
+
+def route_delete_words(tenant, family, length, key, cover=None, spare_hop=0):
+    word0 = ((OP_ROUTE_DELETE << 61) | (tenant << 53) | (family << 52)
+             | (length << 46) | (spare_hop << 32) | (key & 0xFFFFFFFF))
+    word1 = 0
+    if cover is not None:
+        cover_length, cover_hop = cover
+        word1 = (1 << 63) | (cover_length << 57) | (cover_hop << 43)
+    return word0, word1
+
+
+def tenant_set_words(tenant, root=None, ipv4_default=None, ipv6_default=None):
+    word0 = (OP_TENANT_SET << 61) | (tenant << 53)
+    if root is not None:
+        word0 |= (1 << 52) | root
+    word1 = 0
+    if ipv4_default is not None:
+        word1 |= (1 << 63) | (ipv4_default << 49)
+    if ipv6_default is not None:
+        word1 |= (1 << 48) | (ipv6_default << 34)
+    return word0, word1
+
+
+@dataclass
+class TenantRow:
+    root_valid: bool = False
+    root: int = 0
+    ipv4_valid: bool = False
+    ipv4_hop: int = 0
+    ipv6_valid: bool = False
+    ipv6_hop: int = 0
+
+
+@dataclass(frozen=True)
+class Route:
+    tenant: int
+    family: int
+    length: int
+    key: int
+
+    @property
+    def slash16(self):
+        return (self.family, self.tenant, self.key >> 16)
+
+    @property
+    def slash24(self):
+        return (self.family, self.tenant, self.key >> 8)
+
+    def covers(self, key, length=32):
+        return length >= self.length and (key & prefix_mask(self.length)) == self.key
+
+
+class LpmModel:
+    def __init__(self, short_entries=SHORT_ENTRIES):
+        self.short_entries = short_entries
+        self.core_reset()
+
+    def core_reset(self):
+        self.tenants = {}
+        self.routes = {}
+
+        # structural state
+        self.buckets = [[None] * WAYS for _ in range(256)]
+        self.chunk24 = {}
+        self.chunk32 = {}
+        self.free24 = list(range(CHUNKS))
+        self.free32 = list(range(CHUNKS))
+        self.short = [None] * self.short_entries
+
+        # command buffer and error register
+        self.next_row = 0
+        self.last_cause = None
+        self.error_count = 0
+        self.error_row = 0
+        self.error_cause = 0
+        self.error_recorded = False
+
+        self.axi_reset()
+
+    def axi_reset(self):
+        self.holding = [0, 0, 0, 0]
+
+    # AXI4-Lite holding registers
+
+    def write_register(self, offset, value):
+        """One AXI4-Lite write of a command register; returns the response."""
+        index = {REG_CMD0_LO: 0, REG_CMD0_HI: 1, REG_CMD1_LO: 2, REG_CMD1_HI: 3}[offset]
+        opcode = (value >> 29) & 0x7 if index == 1 else (self.holding[1] >> 29) & 0x7
+        if index == 3 and opcode not in TWO_WORD_OPCODES:
+            return SLVERR
+        self.holding[index] = value & 0xFFFFFFFF
+        word0 = (self.holding[1] << 32) | self.holding[0]
+        word1 = (self.holding[3] << 32) | self.holding[2]
+        if index == 1 and opcode not in TWO_WORD_OPCODES:
+            self.push([word0])
+        elif index == 3:
+            self.push([word0, word1])
+        return OKAY
+
+    def write_command(self, word0, word1=None):
+        """The register writes of one vector record; returns the last response."""
+        responses = [self.write_register(REG_CMD0_LO, word0 & 0xFFFFFFFF),
+                     self.write_register(REG_CMD0_HI, word0 >> 32)]
+        if word1 is not None:
+            responses.append(self.write_register(REG_CMD1_LO, word1 & 0xFFFFFFFF))
+            responses.append(self.write_register(REG_CMD1_HI, word1 >> 32))
+        if any(response != OKAY for response in responses[:-1]):
+            raise ValueError("only the last write of a record may fail")
+        return responses[-1]
+
+    # command buffer
+
+    def push(self, words):
+        row = self.next_row
+        self.next_row = (self.next_row + len(words)) % BUFFER_ROWS
+        cause = self.execute(words)
+        if cause:
+            self.refuse(row, cause)
+        self.last_cause = cause
+        return cause
+
+    def refuse(self, row, cause):
+        self.error_count = min(self.error_count + 1, 0xFFFF)
+        if not self.error_recorded:
+            self.error_recorded = True
+            self.error_row = row
+            self.error_cause = cause
+
+    @property
+    def error_register(self):
+        return (self.error_count | (self.error_row << 16)
+                | (int(self.error_recorded) << 23) | (self.error_cause << 24))
+
+    # commands
+
+    def execute(self, words):
+        word0 = words[0]
+        opcode = word0 >> 61
+        if opcode == OP_TENANT_SET:
+            return self.tenant_set(word0, words[1])
+        if opcode not in (OP_ROUTE_ADD, OP_ROUTE_DELETE):
+            return CAUSE_OPCODE
+
+        tenant = (word0 >> 53) & 0xFF
+        family = (word0 >> 52) & 1
+        length = (word0 >> 46) & 0x3F
+        next_hop = (word0 >> 32) & 0x3FFF
+        if length > 32 or (family == 0 and length == 0):
+            return CAUSE_LENGTH
+        route = Route(tenant, family, length, word0 & prefix_mask(length))
+        if opcode == OP_ROUTE_ADD:
+            return self.route_add(route, next_hop)
+        return self.route_delete(route, words[1])
+
+    def tenant_set(self, word0, word1):
+        self.tenants[(word0 >> 53) & 0xFF] = TenantRow(
+            root_valid=bool((word0 >> 52) & 1),
+            root=word0 & 0xFFFFFFFF,
+            ipv4_valid=bool(word1 >> 63),
+            ipv4_hop=(word1 >> 49) & 0x3FFF,
+            ipv6_valid=bool((word1 >> 48) & 1),
+            ipv6_hop=(word1 >> 34) & 0x3FFF)
+        return 0
+
+    def route_add(self, route, next_hop):
+        if route in self.routes:
+            self.routes[route] = next_hop
+            return 0
+
+        # resources, all checked before any change
+        if route.length < 16:
+            if None not in self.short:
+                return CAUSE_SHORT_FULL
+        else:
+            need_way = self.find_way(route.slash16) is None
+            need24 = route.length > 16 and route.slash16 not in self.chunk24
+            need32 = route.length > 24 and route.slash24 not in self.chunk32
+            if need_way and self.free_way(route.slash16) is None:
+                return CAUSE_BUCKET_FULL
+            if need24 and not self.free24:
+                return CAUSE_NO_CHUNK24
+            if need32 and not self.free32:
+                return CAUSE_NO_CHUNK32
+
+        self.routes[route] = next_hop
+        if route.length < 16:
+            self.short[self.short.index(None)] = route
+            return 0
+        if need_way:
+            bucket, way = self.free_way(route.slash16)
+            self.buckets[bucket][way] = route.slash16
+        if need24:
+            self.chunk24[route.slash16] = self.free24.pop(0)
+        if need32:
+            self.chunk32[route.slash24] = self.free32.pop(0)
+        return 0
+
+    def route_delete(self, route, word1):
+        if route not in self.routes:
+            return CAUSE_NOT_FOUND
+        self.check_cover(route, word1)
+        del self.routes[route]
+
+        if route.length < 16:
+            self.short[self.short.index(route)] = None
+            return 0
+
+        # releases, deepest first
+        remaining = [other for other in self.routes if other.length >= 16
+                     and other.slash16 == route.slash16]
+        if route.length > 24 and not any(other.length > 24 and other.slash24 == route.slash24
+                                         for other in remaining):
+            self.free32.append(self.chunk32.pop(route.slash24))
+            self.free32.sort()
+        if route.length > 16 and not any(other.length > 16 for other in remaining):
+            self.free24.append(self.chunk24.pop(route.slash16))
+            self.free24.sort()
+        if not remaining:
+            bucket, way = self.find_way(route.slash16)
+            self.buckets[bucket][way] = None
+        return 0
+
+    def true_cover(self, route):
+        best = None
+        for other in self.routes:
+            if (other.tenant == route.tenant and other.family == route.family
+                    and other.length < route.length and other.covers(route.key, route.length)):
+                if best is None or other.length > best.length:
+                    best = other
+        return best
+
+    def check_cover(self, route, word1):
+        cover_valid = bool(word1 >> 63)
+        cover_length = (word1 >> 57) & 0x3F
+        cover_hop = (word1 >> 43) & 0x3FFF
+        cover = self.true_cover(route)
+        if route.length <= 16:
+            return
+        if cover is not None and cover.length >= 16:
+            if not (cover_valid and cover_length == cover.length
+                    and cover_hop == self.routes[cover]):
+                raise CoverError(f"delete of {route} must name /{cover.length} -> {self.routes[cover]}")
+        elif cover_valid and cover_length >= 16:
+            raise CoverError(f"delete of {route} names a cover of {cover_length} that does not exist")
+
+    # structure
+
+    def find_way(self, slash16):
+        bucket = slash16_bucket(slash16)
+        for way, held in enumerate(self.buckets[bucket]):
+            if held == slash16:
+                return bucket, way
+        return None
+
+    def free_way(self, slash16):
+        bucket = slash16_bucket(slash16)
+        for way, held in enumerate(self.buckets[bucket]):
+            if held is None:
+                return bucket, way
+        return None
+
+    def check_structure(self):
+        """Compare the structural state with what the route list implies."""
+        slash16s = {r.slash16 for r in self.routes if r.length >= 16}
+        held = {way for bucket in self.buckets for way in bucket if way is not None}
+        assert held == slash16s, (held ^ slash16s)
+        for bucket, ways in enumerate(self.buckets):
+            assert all(way is None or slash16_bucket(way) == bucket for way in ways)
+        assert set(self.chunk24) == {r.slash16 for r in self.routes if r.length > 16}
+        assert set(self.chunk32) == {r.slash24 for r in self.routes if r.length > 24}
+        assert sorted(self.free24 + list(self.chunk24.values())) == list(range(CHUNKS))
+        assert sorted(self.free32 + list(self.chunk32.values())) == list(range(CHUNKS))
+        shorts = {r for r in self.short if r is not None}
+        assert shorts == {r for r in self.routes if r.length < 16}
+        assert len(shorts) == sum(r is not None for r in self.short)
+
+    @property
+    def short_free(self):
+        return self.short.count(None)
+
+    # lookup
+
+    def lookup(self, tenant, family, address):
+        """Return (rsp_level, rsp_nexthop) for one request."""
+        row = self.tenants.get(tenant, TenantRow())
+        if family == 0:
+            key = address & 0xFFFFFFFF
+            inside = True
+        else:
+            key = (address >> 64) & 0xFFFFFFFF
+            inside = row.root_valid and (address >> 96) == row.root
+
+        best = None
+        if inside:
+            for route in self.routes:
+                if (route.tenant == tenant and route.family == family and route.covers(key)
+                        and (best is None or route.length > best.length)):
+                    best = route
+        if best is not None:
+            return level_of(best.length), self.routes[best]
+
+        if family == 0 and row.ipv4_valid:
+            return LEVEL_DEFAULT, row.ipv4_hop
+        if family == 1 and row.ipv6_valid:
+            return LEVEL_DEFAULT, row.ipv6_hop
+        return LEVEL_MISS, 0
