@@ -283,6 +283,11 @@ Command rules
   the short table is full, or when a deleted route does not exist. A refused
   command changes no table. The error register counts it and keeps the buffer
   row and cause of the first refusal.
+* A route of key length 17 to 32 whose every entry is held by longer routes of
+  its level leaves no trace in the engine's tables. Its add is accepted and
+  changes no row, and its delete is refused with cause 7 and changes nothing.
+  Deleting the longer routes with it named as their cover brings it back into
+  the entries. Lookups are the same either way.
 * Each route of key length 16 or more and each short route takes resources as
   follows: key length 1 to 15, and the IPv6 root route (key length 0), one
   short-table entry; key length 16, a level-16 way; 17 to 24, a level-16 way and
