@@ -273,6 +273,8 @@ class LpmModel:
     def route_delete(self, route, word1):
         if route not in self.routes:
             return CAUSE_NOT_FOUND
+        if self.shadowed(route):
+            return CAUSE_NOT_FOUND
         self.check_cover(route, word1)
         del self.routes[route]
 
@@ -294,6 +296,21 @@ class LpmModel:
             bucket, way = self.find_way(route.slash16)
             self.buckets[bucket][way] = None
         return 0
+
+    # A route of 17 to 32 whose every entry holds a longer route of its level
+    # has no entry of its own, so the engine cannot find it to delete it.
+    def shadowed(self, route):
+        if route.length <= 16:
+            return False
+        level_length = 24 if route.length <= 24 else 32
+        step = 1 << (32 - level_length)
+        longer = [other for other in self.routes
+                  if other.tenant == route.tenant and other.family == route.family
+                  and route.length < other.length <= level_length and route.covers(other.key)]
+        for entry in range(route.key, route.key + (1 << (32 - route.length)), step):
+            if not any(other.covers(entry, level_length) for other in longer):
+                return False
+        return True
 
     def true_cover(self, route):
         best = None

@@ -323,3 +323,15 @@ def test_replay_matches_and_catches_a_bad_record():
     bad = list(lines)
     bad[index] = f"{int(bad[index], 16) ^ (1 << 128):040x}"
     assert gen_vectors.replay(bad) != []
+
+
+def test_fully_shadowed_route_is_not_found(model):
+    assert add4(model, "10.1.0.0/20", 0xA) == 0
+    for third in range(16):
+        assert add4(model, f"10.1.{third}.0/24", 0xB) == 0
+    assert delete4(model, "10.1.0.0/20", cover=None) == lpm.CAUSE_NOT_FOUND
+    assert look4(model, "10.1.3.1") == (lpm.LEVEL_24, 0xB)
+    assert delete4(model, "10.1.3.0/24", cover=(20, 0xA)) == 0
+    assert look4(model, "10.1.3.1") == (lpm.LEVEL_24, 0xA)
+    assert delete4(model, "10.1.0.0/20", cover=None) == 0
+    assert look4(model, "10.1.3.1") == (lpm.LEVEL_MISS, 0)
