@@ -29,6 +29,8 @@
       "rtl/top/lpm_engine_pkg.sv",
       "rtl/top/*.sv",
       "tb/lpm_tb_pkg.sv",
+      "tb/lpm_bench_pkg.sv",
+      "tb/lpm_tb_if.sv",
       "tb/lpm_tb.sv"
     ],
     "inc": [],
@@ -47,7 +49,8 @@
       "+test=chunks",
       "+test=tenants",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ],
     "instance": "dut.u_pipe0"
   },

@@ -41,6 +41,8 @@
     "top": "lpm_tb",
     "files": [
       "tb/lpm_tb_pkg.sv",
+      "tb/lpm_bench_pkg.sv",
+      "tb/lpm_tb_if.sv",
       "tb/lpm_tb.sv"
     ],
     "inc": [],
@@ -59,7 +61,8 @@
       "+test=chunks",
       "+test=tenants",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

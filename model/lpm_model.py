@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass
 
-SHORT_ENTRIES = 24
+SHORT_ENTRIES = 32
 CHUNKS = 16
 WAYS = 3
 BUFFER_ROWS = 128

@@ -2,7 +2,7 @@
 package lpm_pkg;
 
   // sizes
-  localparam int SHORT_ENTRIES = 24;
+  localparam int SHORT_ENTRIES = 32;
   localparam int CHUNKS = 16;
   localparam int WAYS = 3;
 
