@@ -5,7 +5,7 @@
 // step with the lookups, so each table is written at the edge at which a
 // lookup in the slot's position would read it.
 module lpm_pipe #(
-  parameter int SHORT_ENTRIES = 24
+  parameter int SHORT_ENTRIES = lpm_pkg::SHORT_ENTRIES
 ) (
   input  logic         clk,
   input  logic         rst_n,

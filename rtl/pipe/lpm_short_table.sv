@@ -5,7 +5,7 @@
 // (the IPv6 root route) are reduced apart and answer only when no longer entry
 // hits.
 module lpm_short_table #(
-  parameter int SHORT_ENTRIES = 24
+  parameter int SHORT_ENTRIES = lpm_pkg::SHORT_ENTRIES
 ) (
   input  logic        clk,
   input  logic        rst_n,
