@@ -46,9 +46,10 @@ structure that the engine allocates:
      - a route of key length 1 to 15, or an IPv6 root route
      - the route is deleted
 
-SHORT_ENTRIES is 24, as planned. If the first synthesis sets another value
-within 16 to 32, the constant in ``model/lpm_model.py`` must follow it and the
-vectors must be generated again.
+SHORT_ENTRIES is 32, the largest size the requirements accept, because the
+first synthesis gave far fewer cells than planned. The constant in
+``model/lpm_model.py`` follows the RTL's package, and the vectors were generated
+again when it changed.
 
 A re-added route keeps its resources and only replaces its next hop. After each
 command the generator compares the structure with what the route list implies,
