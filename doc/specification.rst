@@ -299,10 +299,54 @@ fakeram_256x64 (16.72 x 42.0 um) and two fakeram7_128x64 (16.72 x 21.6 um),
 8,447 um2 in all. The top holds two fakeram_256x64 shadows and the
 fakeregfile_128x64 command buffer (8.36 x 33.6 um).
 
+The plan estimated about 23,000 cells and 2,600 to 3,000 flip-flops for a
+partition, and 12,000 cells of the top's own. The first synthesis at SS gave
+far fewer cells, so the short-prefix table takes the largest accepted size, 32
+entries, and the planned sizes below are corrected to the synthesis. Logic is
+neither padded nor cut to meet the old estimate.
+
+.. list-table:: Synthesis at SS (``make synth``)
+   :header-rows: 1
+
+   * - level
+     - short entries
+     - cells
+     - flip-flops
+     - clock gates
+     - standard-cell area
+   * - ``lpm_pipe``
+     - 24
+     - 9,710
+     - 3,933
+     - 34
+     - 1,717.5 um2
+   * - ``lpm_pipe``
+     - 32
+     - 10,987
+     - 4,321
+     - 42
+     - 1,940.4 um2
+   * - ``lpm_top``, partitions as blocks
+     - 32
+     - 17,627
+     - 4,734
+     - 83
+     - 2,605.4 um2
+
+The block therefore holds about 61,600 cells as synthesized, against the
+104,000 first estimated. The partition's flip-flops are above the plan's
+figure mostly because every write slot moves down the pipe with its row data
+(about 1,300 flip-flops of notice and slot registers), and the top's because
+each of the four bus stages holds a whole slot and a read-back word. With the
+scan pins fixed at 28, the chains are longer than the plan's 600 flip-flops:
+about 720 in a partition and 1,500 in each of the top's three ``clk`` chains.
+Shift at 100 MHz then takes 15 us per pattern at the top.
+
 The partition's height is set by its tallest macro column, the middle one:
 42.0 + 21.6 + 21.6 + 84.0 = 169.2 um, plus the keep-outs at its ends. Its
-width is set from the first synthesis, so that standard-cell area over the core
-less macros and keep-outs is 50%. The die is then the west top column, four
+width is set from the synthesis with 32 short entries (1,940.4 um2), so that
+standard-cell area over the core less macros and keep-outs is 50%. That gives a
+partition of 77.92 by 174.96 um. The die is then the west top column, four
 partitions with channels of at most 12 um, and the two strips above and below
 them, near 2:1.
 
