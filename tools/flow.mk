@@ -11,7 +11,9 @@ TOP := $(BUILD)/lpm_top
 
 SYNTH := gatesyn
 LAYOUT := laypnr -exit
+SIMULATE := poppy sim
 DRAW := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+STREAM := klayout -zz
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; openroad -version; eqcheck --version)
 
 PIPE_RTL := rtl/lib/lpm_pkg.sv $(filter-out rtl/lib/lpm_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
@@ -20,6 +22,23 @@ TOP_RTL := $(PIPE_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.s
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 FLOW_COMMON := flow/lib.tcl
 PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
+HOOKS := $(ROOT)/tools/hooks
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# repair from the clock tree on is judged at both corners in one session
+CORNERS := slow fast
+
+# the routed partition's views, which the top reads in every stage
+VIEWS := $(PIPE)/views
+VIEW_FILES := $(VIEWS)/lpm_pipe.lef $(VIEWS)/lpm_pipe_slow.lib $(VIEWS)/lpm_pipe_typical.lib $(VIEWS)/lpm_pipe_fast.lib
+level_views = $(if $(filter lpm_top,$(1)),$(VIEW_FILES))
+level_env = $(if $(filter lpm_top,$(1)),PARTITION_VIEWS=$(OUT)/lpm_pipe/views)
+
+# GDS merge: the DEF read with the platform's layer map and LEFs, every cell's layout from the kit;
+# the fakeram macros ship no layout and stay as their LEF pins
+CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
 # $(call inputs,FILES,WORDS): $@ holds the hash of FILES and WORDS and is rewritten only when that changes
 define inputs
@@ -31,32 +50,46 @@ endef
 # $(call layout,LEVEL,SCRIPT,LOG,VARIABLES)
 define layout
 	(cd $(BUILD)/$(1) && FLOW_DIR=$(ROOT)/flow RESULTS=$(OUT)/$(1) \
-	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(1) $(4) \
+	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(1) HOOKS=$(HOOKS) $(4) \
 	$(LAYOUT) $(ROOT)/$(2) > logs/$(3).log 2>&1) || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan scan place views pictures ci-flow ci-equiv \
-	pipe-synth pipe-floorplan pipe-scan pipe-place top-synth top-floorplan top-scan top-place
+.PHONY: FORCE synth floorplan scan place cts route final gds views pictures ci-flow ci-equiv \
+	pipe-synth pipe-floorplan pipe-scan pipe-place pipe-cts pipe-route pipe-final pipe-gds \
+	top-synth top-floorplan top-scan top-place top-cts top-route top-final top-gds
 FORCE:
 
-# the input hashes and stage results are kept, though later stages are all that make is asked for
+# The input hashes and stage results are kept, though later stages are all that make is asked for. Each
+# stage's hash takes in the stage before, which is brought up to date first.
 .SECONDARY:
 
 synth: pipe-synth top-synth
 floorplan: pipe-floorplan top-floorplan
 scan: pipe-scan top-scan
 place: pipe-place top-place
-views: $(PIPE)/views/lpm_pipe.lef
-pictures: $(PIPE)/3_place.png $(TOP)/3_place.png
+cts: pipe-cts top-cts
+route: pipe-route top-route
+final: pipe-final top-final
+gds: pipe-gds top-gds
+views: $(VIEW_FILES)
+pictures: $(PIPE)/3_place.png $(TOP)/3_place.png $(PIPE)/6_final.png $(TOP)/6_final.png
 
 pipe-synth: $(PIPE)/1_synth.v
 pipe-floorplan: $(PIPE)/2_1_floorplan.odb
 pipe-scan: $(PIPE)/2_2_scan.odb
 pipe-place: $(PIPE)/3_place.odb $(PIPE)/3_place.checked
+pipe-cts: $(PIPE)/4_cts.odb
+pipe-route: $(PIPE)/5_2_route.odb
+pipe-final: $(PIPE)/6_final.odb
+pipe-gds: $(PIPE)/6_final.gds
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan: $(TOP)/2_2_scan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.checked
+top-cts: $(TOP)/4_cts.odb
+top-route: $(TOP)/5_2_route.odb
+top-final: $(TOP)/6_final.odb
+top-gds: $(TOP)/6_final.gds
 
 # synthesis
 $(BUILD)/%/1_synth.inputs: FORCE
@@ -71,29 +104,28 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	cat $(BUILD)/$*/reports/1_synth.counts.rpt
 
 # floorplan; the partition's width follows from the standard-cell area of its first synthesis
-$(PIPE)/2_1_floorplan.inputs: FORCE
+$(PIPE)/2_1_floorplan.inputs: FORCE $(PIPE)/1_synth.v
 	$(call inputs,$(PIPE)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_pipe/floorplan.tcl constraints/lpm_pipe/func.sdc,)
 
-$(TOP)/2_1_floorplan.inputs: FORCE $(PIPE)/views/lpm_pipe.lef
-	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_top/floorplan.tcl constraints/lpm_top/func.sdc $(PIPE)/views/lpm_pipe.lef $(PIPE)/views/lpm_pipe_slow.lib,)
+$(TOP)/2_1_floorplan.inputs: FORCE $(TOP)/1_synth.v $(VIEW_FILES)
+	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_top/floorplan.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),)
 
-$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs $(BUILD)/%/1_synth.v
-	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(if $(filter lpm_top,$*),PARTITION_VIEWS=$(OUT)/lpm_pipe/views))
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
+	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
 
 # scan flip-flops
-$(BUILD)/%/2_2_scan.inputs: FORCE
-	$(call inputs,$(BUILD)/$*/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl,)
+$(BUILD)/%/2_2_scan.inputs: FORCE $(BUILD)/%/2_1_floorplan.odb
+	$(call inputs,$(BUILD)/$*/2_1_floorplan.odb $(FLOW_COMMON) flow/scan.tcl $(call level_views,$*),)
 
-$(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.inputs $(BUILD)/%/2_1_floorplan.odb
-	$(call layout,$*,flow/scan.tcl,2_2_scan,$(if $(filter lpm_top,$*),PARTITION_VIEWS=$(OUT)/lpm_pipe/views))
+$(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.inputs
+	$(call layout,$*,flow/scan.tcl,2_2_scan,$(call level_env,$*))
 
 # placement
-$(BUILD)/%/3_place.inputs: FORCE
-	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) flow/$*/place.tcl constraints/$*/func.sdc \
-		$(if $(filter lpm_top,$*),$(PIPE)/views/lpm_pipe_slow.lib),)
+$(BUILD)/%/3_place.inputs: FORCE $(BUILD)/%/2_2_scan.odb
+	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) flow/$*/place.tcl constraints/$*/func.sdc $(call level_views,$*),)
 
-$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs $(BUILD)/%/2_2_scan.odb
-	$(call layout,$*,flow/$*/place.tcl,3_place,$(if $(filter lpm_top,$*),PARTITION_VIEWS=$(OUT)/lpm_pipe/views))
+$(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
+	$(call layout,$*,flow/$*/place.tcl,3_place,$(call level_env,$*))
 	cat $(BUILD)/$*/reports/3_place.slack.rpt
 
 # unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, SLVT share
@@ -101,22 +133,74 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb tools/check_flow.sh
 	tools/check_flow.sh $(BUILD)/$*
 	touch $@
 
-# the placed partition's abstract for the top, each corner in a session of its own
-$(PIPE)/views.inputs: FORCE
-	$(call inputs,$(PIPE)/3_place.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,)
+# clock tree, then repair at both corners
+$(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_place.odb
+	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl $(HOOKS)/clock_tree.tcl \
+		constraints/$*/func.sdc $(call level_views,$*),)
 
-$(PIPE)/views/lpm_pipe.lef $(PIPE)/views/lpm_pipe_slow.lib &: $(PIPE)/views.inputs $(PIPE)/3_place.odb
-	mkdir -p $(PIPE)/views
-	grep -v set_driving_cell constraints/lpm_pipe/func.sdc > $(PIPE)/views/func_view.sdc
+$(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
+	$(call layout,$*,flow/$*/cts.tcl,4_cts,CORNERS="$(CORNERS)" $(call level_env,$*))
+	cat $(BUILD)/$*/reports/4_cts.slack.rpt $(BUILD)/$*/reports/4_cts.arrivals.rpt
+
+# global route, then repair on its wires
+$(BUILD)/%/5_1_grt.inputs: FORCE $(BUILD)/%/4_cts.odb
+	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/$*/global_route.tcl \
+		constraints/$*/func.sdc $(call level_views,$*),)
+
+$(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
+	$(call layout,$*,flow/$*/global_route.tcl,5_1_grt,CORNERS="$(CORNERS)" $(call level_env,$*))
+	grep -E 'GRT-9038|GRT-9010|GRT-9011' $(BUILD)/$*/logs/5_1_grt.log | tail -3
+	cat $(BUILD)/$*/reports/5_1_grt.slack.rpt
+
+# detailed route, antennas, fill, the routed DEF and netlist
+$(BUILD)/%/5_2_route.inputs: FORCE $(BUILD)/%/5_1_grt.odb
+	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/$*/detail_route.tcl \
+		constraints/$*/func.sdc $(call level_views,$*),)
+
+$(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
+	$(call layout,$*,flow/$*/detail_route.tcl,5_2_route,CORNERS="$(CORNERS)" $(call level_env,$*))
+	grep -E '^route:' $(BUILD)/$*/logs/5_2_route.log
+	cat $(BUILD)/$*/reports/5_2_route.slack.rpt
+
+# ECO on the routed database: the last hold and setup misses, repaired and routed incrementally
+$(BUILD)/%/6_final.inputs: FORCE $(BUILD)/%/5_2_route.odb
+	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/$*/eco.tcl \
+		constraints/$*/func.sdc $(call level_views,$*),)
+
+$(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
+	$(call layout,$*,flow/$*/eco.tcl,6_final,CORNERS="$(CORNERS)" $(call level_env,$*))
+	grep -E '^eco:' $(BUILD)/$*/logs/6_final.log
+	cat $(BUILD)/$*/reports/6_final.slack.rpt
+
+# GDS of each level from its final DEF; the top takes the partition's GDS as the layout of lpm_pipe
+$(PIPE)/6_final.gds: $(PIPE)/6_final.odb flow/gds.py
+	$(STREAM) -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(PIPE)/6_final.def -rd lefs="$(CELL_LEFS)" \
+		-rd layouts="$(CELL_GDS)" -rd allow_empty='fake.*' -rd out=$@ -r flow/gds.py > $(PIPE)/logs/6_final_gds.log 2>&1 \
+		|| { tail -20 $(PIPE)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	tail -2 $(PIPE)/logs/6_final_gds.log
+
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/gds.py
+	$(STREAM) -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def -rd lefs="$(CELL_LEFS) $(OUT)/lpm_pipe/views/lpm_pipe.lef" \
+		-rd layouts="$(CELL_GDS) $(OUT)/lpm_pipe/6_final.gds" -rd allow_empty='fake.*' -rd out=$@ -r flow/gds.py \
+		> $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	tail -2 $(TOP)/logs/6_final_gds.log
+
+# the routed partition's abstract and timing views for the top, each corner in a session of its own
+$(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
+	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,)
+
+$(VIEW_FILES) &: $(PIPE)/views.inputs
+	mkdir -p $(VIEWS)
+	grep -v set_driving_cell constraints/lpm_pipe/func.sdc > $(VIEWS)/func_view.sdc
 	for corner in fast typical slow; do \
 		$(call layout,lpm_pipe,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_pipe/views VIEW_SDC=$(OUT)/lpm_pipe/views/func_view.sdc); \
 	done
 
-# pictures of the placed levels
-$(BUILD)/%/3_place.png: $(BUILD)/%/3_place.odb flow/picture.tcl
-	PICTURE_DEF=$(BUILD)/$*/3_place.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
-	$(if $(filter lpm_top,$*),PARTITION_VIEWS=$(OUT)/lpm_pipe/views) \
-	$(DRAW) flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1
+# pictures of the placed and final levels
+$(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
+	$(call level_env,$(patsubst %/,%,$(dir $*))) \
+	$(DRAW) flow/picture.tcl > $(dir $(BUILD)/$*)logs/$(notdir $*)_picture.log 2>&1
 	test -s $@
 
 # continuous integration: the partition through placement, then its netlist against the RTL

@@ -16,8 +16,9 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64
   read_liberty $lib_dir/$macro.lib
 }
 
-# DFFHQx4 has no scan twin; the rest are the platform's bars (small drives, scan flops, clock gates)
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
+# DFFHQx4 has no scan twin, and a via on XNOR2x2's output pin breaks the V0 width rule inside the cell; the
+# rest are the platform's bars (small drives, scan flops, clock gates)
+set_dont_use {DFFHQx4_ASAP7_75t_* XNOR2x2_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
 # registers stay as written, with their true polarity, so that scan and the checks find them by name
 set_design_rules -same_polarity
