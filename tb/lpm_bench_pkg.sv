@@ -1286,10 +1286,10 @@ package lpm_bench_pkg;
             ended = 1'b1;
           4'd1: begin
             wait_lookups();
-            reg_write(CMD0_LO, record[31:0]);
+            write_holding(CMD0_LO, record[31:0]);
             if (record[152]) begin
               reg_write(CMD0_HI, record[63:32]);
-              reg_write(CMD1_LO, record[95:64]);
+              write_holding(CMD1_LO, record[95:64]);
               reg_write(CMD1_HI, record[127:96], 4'hF, 0, 0, 0, record[153] ? int'(SLVERR) : int'(OKAY));
             end else begin
               reg_write(CMD0_HI, record[63:32], 4'hF, 0, 0, 0, record[153] ? int'(SLVERR) : int'(OKAY));
@@ -1476,6 +1476,60 @@ package lpm_bench_pkg;
       expect_all(1, 1'b0, 0, ip(10, 1, 7, 1), 0, 0);
       wait_lookups();
       idle_cycles(50);
+
+      // the first refusal after a core reset keeps its row and cause, on every path
+      // by which the engine refuses
+      for (int refusal = 0; refusal < 11; refusal++)
+        first_refusal(refusal);
+    endtask
+
+    task first_refusal(int refusal);
+      logic [15:0] groups [$];
+      core_reset();
+      wait_clear();
+      set_tenant(3, 1'b1, 32'h2001_0db8, 1'b1, 14'd300, 1'b1, 14'd301);
+      case (refusal)
+        0: push_raw({3'd0, 29'(random_test()), random_test()}, '0);
+        1: add_route(3, 1'b0, 0, ip(10, 0, 0, 0), 1);
+        2: begin
+          add_route(3, 1'b0, 8, ip(10, 0, 0, 0), 2);
+          delete_route(3, 1'b0, 9, ip(10, 0, 0, 0));
+        end
+        3: delete_route(3, 1'b0, 16, ip(10, 1, 0, 0));
+        4: begin
+          add_route(3, 1'b0, 24, ip(10, 1, 2, 0), 4);
+          delete_route(3, 1'b0, 16, ip(10, 1, 0, 0));
+        end
+        5: begin
+          add_route(3, 1'b0, 24, ip(10, 1, 2, 0), 5);
+          delete_route(3, 1'b0, 20, ip(10, 1, 0, 0));
+        end
+        6: begin
+          add_route(3, 1'b0, 16, ip(10, 1, 0, 0), 6);
+          delete_route(3, 1'b0, 24, ip(10, 1, 2, 0));
+        end
+        7: begin
+          add_route(3, 1'b0, 24, ip(10, 1, 2, 0), 7);
+          delete_route(3, 1'b0, 28, ip(10, 1, 2, 16));
+        end
+        8: begin
+          add_route(3, 1'b0, 28, ip(10, 1, 2, 16), 8);
+          delete_route(3, 1'b0, 28, ip(10, 1, 2, 32));
+        end
+        9: begin
+          add_route(3, 1'b0, 23, ip(10, 1, 2, 0), 9);
+          add_route(3, 1'b0, 24, ip(10, 1, 2, 0), 10);
+          add_route(3, 1'b0, 24, ip(10, 1, 3, 0), 11);
+          delete_route(3, 1'b0, 23, ip(10, 1, 2, 0));
+        end
+        default: begin
+          same_bucket_groups(3, 1'b1, 16'h0c00, BUCKET_WAYS + 1, groups);
+          for (int k = 0; k <= BUCKET_WAYS; k++)
+            add_route(3, 1'b1, 16, {groups[k], 16'h0}, 14'(12 + k));
+        end
+      endcase
+      check_error();
+      expect_edges(3, 0, 32);
     endtask
 
     function logic [11:0] holding_index_address(int index);
@@ -1850,6 +1904,7 @@ package lpm_bench_pkg;
       other = 32'h2400_cb00;
       use_space('{8'd9}, '{16'h0a05}, '{root});
       set_tenant(9, 1'b0, 32'h0, 1'b1, 14'd900, 1'b0, 14'd0);
+      review_short_table();
 
       // a shorter route over an existing pivot, through both levels
       add_route(9, 1'b0, 24, ip(10, 1, 2, 0), 101);
@@ -2052,6 +2107,7 @@ package lpm_bench_pkg;
       while (model.count_of_way({1'b0, 8'd14, groups[group]}) != 0)
         group++;
       expect_refusal(make_route(1'b0, 14, 16, {groups[group], 16'h0}), CAUSE_BUCKET);
+      expect_bucket(bucket_of(1'b0, 14, groups[0]));
 
       // a full short table
       for (int k = 1; model.short_used < SHORT_ENTRIES; k++)
@@ -2060,8 +2116,105 @@ package lpm_bench_pkg;
       expect_refusal(make_route(1'b0, 15, 12, ip(173, 240, 0, 0)), CAUSE_SHORT);
       expect_refusal(make_route(1'b1, 15, 0, 32'h0), CAUSE_SHORT);
 
+      // every short entry answers, the last ones written included
+      expect_edges(-1, 0, 15);
+
       check_error();
       $display("review: refusals as expected, ERROR count %0d", model.error.count);
+    endtask
+
+    // every route of a tenant (-1 for all) and the lengths named, probed on every pipe
+    // inside, inside with the first bit below the prefix flipped, and just outside it
+    // with the last prefix bit flipped, each expected as the model has it
+    task expect_edges(int tenant, int shortest, int longest);
+      foreach (model.route_list[i]) begin
+        route_t      route;
+        int          length;
+        logic [31:0] probes [$];
+        route = model.route_list[i];
+        length = int'(route.length);
+        if ((tenant < 0 || int'(route.tenant) == tenant) && length >= shortest && length <= longest) begin
+          probes.push_back(route.key | (random_test() & ~prefix_mask(length)));
+          if (length < 32)
+            probes.push_back((route.key | (random_test() & ~prefix_mask(length))) ^ (32'h8000_0000 >> length));
+          if (length > 0)
+            probes.push_back(route.key ^ (32'h8000_0000 >> (length - 1)) ^ (random_test() & ~prefix_mask(length)));
+          foreach (probes[k])
+            expect_model(route.tenant, route.family, model.tenants[route.tenant].root, probes[k]);
+        end
+      end
+      wait_lookups();
+    endtask
+
+    // on every pipe, expected as the model has it, so only with no command pending
+    task expect_model(logic [7:0] tenant, logic family, logic [31:0] root, logic [31:0] key);
+      for (int p = 0; p < 4; p++) begin
+        logic [127:0] address;
+        result_t      expected;
+        address = family ? v6(root, key) : v4(key);
+        expected = model.lookup(tenant, family, address);
+        lookup(p, tenant, family, address, 1'b1, expected.level, expected.nexthop);
+      end
+    endtask
+
+    // every route held in the bucket, whichever way it took
+    task expect_bucket(logic [7:0] bucket);
+      foreach (model.route_list[i]) begin
+        route_t route;
+        route = model.route_list[i];
+        if (route.length >= 16 && bucket_of(route.family, route.tenant, route.key[31:16]) == bucket)
+          expect_model(route.tenant, route.family, model.tenants[route.tenant].root,
+                       route.key | (random_test() & ~prefix_mask(int'(route.length))));
+      end
+      wait_lookups();
+    endtask
+
+    // The short table is filled three times from empty with nested routes of both
+    // families, so that every entry holds each family and several lengths and in turn
+    // is the longest hit and its group's winner. The strides were picked for that.
+    task review_short_table();
+      logic [31:0] v4_key;
+      logic [31:0] v6_key;
+      int          stride [3];
+      int          offset [3];
+      route_t      routes [$];
+      v4_key = 32'hAC16_8A5A;
+      v6_key = 32'hB5C3_6E21;
+      stride = '{9, 11, 1};
+      offset = '{1, 11, 7};
+      set_tenant(16, 1'b1, 32'h2001_0db8, 1'b1, 14'd1600, 1'b1, 14'd1601);
+      if (model.short_used != 0)
+        bench_error("review: bench setup found the short table in use");
+      for (int fill = 0; fill < 3; fill++) begin
+        routes.delete();
+        for (int i = 0; i < SHORT_ENTRIES; i++) begin
+          logic        family;
+          int          length;
+          logic [31:0] key;
+          family = 1'((i + fill) % 2);
+          length = (i / 2 * stride[fill] + offset[fill]) % 16;
+          key = family ? v6_key : v4_key;
+          if (!family && length == 0) begin
+            length = 15;
+            key = v4_key ^ 32'h0002_0000;
+          end
+          routes.push_back(make_route(family, 16, length, key));
+          add_route(16, family, length, key, 14'(1610 + 32 * fill + i));
+          if (i % 8 == 7)
+            wait_idle();
+        end
+        wait_idle();
+        expect_edges(16, 0, 15);
+        for (int i = routes.size() - 1; i >= 0; i--) begin
+          delete_route(16, routes[i].family, int'(routes[i].length), routes[i].key);
+          if (i % 8 == 0)
+            wait_idle();
+        end
+        wait_idle();
+      end
+      expect_model(16, 1'b0, 0, v4_key);
+      expect_model(16, 1'b1, 32'h2001_0db8, v6_key);
+      wait_lookups();
     endtask
 
     // the route must be refused for the cause and change no lookup
@@ -2099,6 +2252,62 @@ package lpm_bench_pkg;
           wait_idle();
       end
       wait_idle();
+    endtask
+
+    // The level is filled with one route per chunk, then each route in turn is deleted and
+    // a route in a new place must take the chunk that it freed, the only free one. Level-32
+    // chunks hang under one level-24 chunk, with their parents spread over its groups and
+    // lanes, and that chunk is swept entry by entry after each step.
+    task rotate_chunks(bit level32);
+      route_t held [CHUNKS_PER_LEVEL];
+      bit     added;
+      set_tenant(22, 1'b0, 32'h0, 1'b1, 14'd2200, 1'b0, 14'd0);
+      if (level32)
+        add_route(22, 1'b0, 16, ip(50, 32, 0, 0), 14'd2216);
+      for (int k = 0; k < CHUNKS_PER_LEVEL; k++) begin
+        if (level32)
+          held[k] = make_route(1'b0, 22, 28, {16'h3220, 8'(k * 17 + 5), 8'h20});
+        else
+          held[k] = make_route(1'b0, 22, 24, {16'h3000 + 16'(k), 8'(k * 16 + 3), 8'h00});
+        add_if_fits(held[k], 14'(2300 + k), added);
+        if (k % 8 == 7)
+          wait_idle();
+      end
+      wait_idle();
+      if ((level32 ? model.level32_chunks : model.level24_chunks) != CHUNKS_PER_LEVEL)
+        bench_error("chunks: bench setup did not fill the level");
+
+      for (int i = 0; i < CHUNKS_PER_LEVEL; i++) begin
+        route_t fresh;
+        delete_route(22, 1'b0, int'(held[i].length), held[i].key);
+        if (level32)
+          fresh = make_route(1'b0, 22, 28, {16'h3220, 8'(i * 17 + 13), 8'h40});
+        else
+          fresh = make_route(1'b0, 22, 24, {16'h3100 + 16'(i), 8'(i * 16 + 11), 8'h00});
+        wait_idle();
+        add_if_fits(fresh, 14'(2400 + i), added);
+        if (!added)
+          bench_error("chunks: bench setup found no free chunk");
+        wait_idle();
+        expect_model(22, 1'b0, 0, held[i].key | 32'h5);
+        expect_model(22, 1'b0, 0, fresh.key | 32'h5);
+        if (level32)
+          for (int entry = 0; entry < 256; entry++)
+            lookup(entry % 4, 22, 1'b0, v4({16'h3220, 8'(entry), 8'(random_test())}), 1'b0);
+        wait_lookups();
+        held[i] = fresh;
+      end
+
+      for (int k = 0; k < CHUNKS_PER_LEVEL; k++) begin
+        delete_route(22, 1'b0, int'(held[k].length), held[k].key);
+        if (k % 8 == 7)
+          wait_idle();
+      end
+      if (level32)
+        delete_route(22, 1'b0, 16, ip(50, 32, 0, 0));
+      wait_idle();
+      if (model.level24_chunks != 0 || model.level32_chunks != 0)
+        bench_error("chunks: bench setup left chunks in use");
     endtask
 
     // chunks: filled, refused, released and reused at both levels, then deletes and their covers
@@ -2149,6 +2358,10 @@ package lpm_bench_pkg;
         if (model.level24_chunks != 0 || model.level32_chunks != 0)
           bench_error("chunks: bench setup left chunks in use");
       end
+
+      // every chunk in turn as the only free one
+      rotate_chunks(1'b0);
+      rotate_chunks(1'b1);
 
       // level 32, two rounds under a few level-24 entries
       add_route(20, 1'b0, 16, ip(10, 1, 0, 0), 300);
