@@ -1,5 +1,6 @@
 # placement: timing-driven global placement, scan stitching, legalization and repair against the functional SDC
-# The level's own script sets scan_chains, band_width, avoid_last and signal_layers, and sources this file.
+# The level's own script sets scan_chains, band_width, avoid_last, signal_layers and density_caps, and sources
+# this file.
 source $::env(FLOW_DIR)/lib.tcl
 source $::env(FLOW_DIR)/stitch.tcl
 read_db $::env(RESULTS)/2_2_scan.odb
@@ -7,8 +8,27 @@ read_sdc $::env(CONSTRAINTS)/func.sdc
 set_thread_count 4
 set_routing_layers -signal $signal_layers -clock M4-[lindex [split $signal_layers -] 1]
 
+# density caps: {region percent ..}; global placement fills each region the floorplan drew to that share at
+# most, and the caps are lifted again before legalization
+set block [ord::get_db_block]
+set caps {}
+foreach {name percent} $density_caps {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} {
+    error "density cap $name: the floorplan has no such region"
+  }
+  foreach box [$region getBoundaries] {
+    set cap [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    $cap setMaxDensity $percent
+    lappend caps $cap
+  }
+}
+
 # global placement
 global_placement -timing_driven -density 0.65
+foreach cap $caps {
+  odb::dbBlockage_destroy $cap
+}
 
 # chains by location
 stitch_chains $scan_chains $band_width $avoid_last $::env(RESULTS)/scan_chains.txt

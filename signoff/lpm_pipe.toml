@@ -2,9 +2,9 @@ include = "signoff/lpm_pipe.limits.toml"
 design = "designs/lpm_pipe.json"
 
 [files]
-synth = "build/lpm_pipe/synth/lpm_pipe.v"
-def = "build/lpm_pipe/final/lpm_pipe.def"
-gds = "build/lpm_pipe/final/lpm_pipe.gds"
+synth = "build/lpm_pipe/1_synth.v"
+def = "build/lpm_pipe/6_final.def"
+gds = "build/lpm_pipe/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -17,6 +17,11 @@ model = ["rtl/models/fakeram_256x64.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["rtl/models/fakeram7_128x64.sv"]
+
+# the bench runs the whole top, whose command buffer is the one macro outside the partition
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/models/fakeregfile_128x64.sv"]
 
 [[mode]]
 name = "func"

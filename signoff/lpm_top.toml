@@ -2,9 +2,9 @@ include = "signoff/lpm_top.limits.toml"
 design = "designs/lpm_top.json"
 
 [files]
-synth = "build/lpm_top/synth/lpm_top.v"
-def = "build/lpm_top/final/lpm_top.def"
-gds = "build/lpm_top/final/lpm_top.gds"
+synth = "build/lpm_top/1_synth.v"
+def = "build/lpm_top/6_final.def"
+gds = "build/lpm_top/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -25,8 +25,8 @@ model = ["rtl/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "lpm_pipe"
 lef = "build/lpm_pipe/views/lpm_pipe.lef"
-gds = "build/lpm_pipe/final/lpm_pipe.gds"
-lib = { slow = "build/lpm_pipe/views/lpm_pipe_SS.lib", typical = "build/lpm_pipe/views/lpm_pipe_TT.lib", fast = "build/lpm_pipe/views/lpm_pipe_FF.lib" }
+gds = "build/lpm_pipe/6_final.gds"
+lib = { slow = "build/lpm_pipe/views/lpm_pipe_slow.lib", typical = "build/lpm_pipe/views/lpm_pipe_typical.lib", fast = "build/lpm_pipe/views/lpm_pipe_fast.lib" }
 
 [[mode]]
 name = "func"

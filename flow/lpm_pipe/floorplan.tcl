@@ -19,6 +19,9 @@ set columns [list \
   west   {*u_level16* MY *u_level32*entries_low* MY} \
   middle {*u_tenant_dir* R0 *u_level32*bitmap* R0 *u_level24*bitmap* MY *u_level32*entries_high* R0} \
   east   {*u_level24*entries_low* R0 *u_level24*entries_high* R0}]
+# Stacked SRAMs keep ten M4 tracks between them, since their end pins' wires ran too close to the next
+# macro's M4 obstruction where they abutted.
+set macro_gap 0.48
 set placed {}
 set column_height 0.0
 set macro_width 0.0
@@ -40,6 +43,7 @@ foreach {column members} $columns {
     dict lappend column_macros $column [lindex $found 0] $orientation
     lappend placed [lindex $found 0]
   }
+  set height [expr {$height + ([llength $members] / 2 - 1) * $macro_gap}]
   set column_height [expr {max($column_height, $height)}]
   dict set column_heights $column $height
 }
@@ -50,13 +54,17 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The tallest column (the middle one, 42.0 + 21.6 + 21.6 + 84.0 = 169.2 um) sets the core height with its
-# keep-outs. The first synthesis gave 1,620 um2 of standard cells, which the two strips hold at 50%.
+# The tallest column (the middle one, 42.0 + 21.6 + 21.6 + 84.0 = 169.2 um and three gaps) sets the core
+# height with its keep-outs. The synthesis with 32 short-prefix entries gave 1,940 um2 of standard cells,
+# which the two strips hold at 50%.
 set keepout_x 1.08
 set keepout_y 0.54
-set cell_area 1620.2
+set cell_area 1940.4
 set margin 0.54
-set core_height [snap [expr {$column_height + 2 * $keepout_y}] $row_height]
+# The update and read-back pins span the south edge under all three columns, whose SRAMs block M2 and M4.
+# A channel of eight rows under the columns gives their wires horizontal tracks to the strips.
+set south_channel [expr {8 * $row_height}]
+set core_height [snap [expr {$column_height + 2 * $keepout_y + $south_channel}] $row_height]
 set strips_width [expr {$cell_area / 0.5 / $core_height}]
 
 # The first placement filled the left strip to 69% and the right one to 61% at equal widths, so the left
@@ -73,9 +81,8 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # macros
-# The outer columns flank the core's edges. Each column is stacked from the top of the tallest one down,
-# on the M4 track pitch so that the pins lie on tracks, and a shorter column shares out its spare height
-# between its macros so that it spans the same rows.
+# The outer columns flank the core's edges. Each column is stacked from the top down, on the M4 track pitch
+# so that the pins lie on tracks, and a shorter column leaves its spare height to the channel below it.
 set core_left $margin
 set core_right [expr {$margin + $core_width}]
 set column_top [expr {floor(($margin + $core_height - $keepout_y) / 0.048) * 0.048}]
@@ -84,27 +91,24 @@ set column_x [dict create \
   middle [expr {$core_left + $macro_width + 2 * $keepout_x + $left_strip}] \
   east [expr {$core_right - $macro_width}]]
 dict for {column members} $column_macros {
-  set gap 0.0
-  if {[llength $members] > 2} {
-    set gap [expr {($column_height - [dict get $column_heights $column]) / ([llength $members] / 2 - 1)}]
-  }
   set y $column_top
   foreach {inst orientation} $members {
     set y [expr {$y - double([[$inst getMaster] getHeight]) / $dbu}]
     place_macro -macro_name [$inst getName] -location [list [dict get $column_x $column] $y] \
       -orientation $orientation
     $inst setPlacementStatus FIRM
-    set y [expr {$y - $gap}]
+    dict set column_bottom $column $y
+    set y [expr {$y - $macro_gap}]
   }
 }
 
-# keep-outs: each column with its halo is blocked for placement over the core's full height
-set core_bottom_dbu [expr {round($margin * $dbu)}]
+# keep-outs: each column with its halo is blocked for placement from its lowest macro up to the core's top
 set core_top_dbu [expr {round(($margin + $core_height) * $dbu)}]
-foreach x [dict values $column_x] {
+dict for {column x} $column_x {
   set x1 [expr {round(max($core_left, $x - $keepout_x) * $dbu)}]
   set x2 [expr {round(min($core_right, $x + $macro_width + $keepout_x) * $dbu)}]
-  odb::dbBlockage_create $block $x1 $core_bottom_dbu $x2 $core_top_dbu
+  set y1 [expr {round(([dict get $column_bottom $column] - $keepout_y) * $dbu)}]
+  odb::dbBlockage_create $block $x1 $y1 $x2 $core_top_dbu
 }
 
 # taps and end caps; rows are cut around the macros and their keep-outs

@@ -3,4 +3,5 @@ set scan_chains {clk {0 1 2 3 4 5}}
 set band_width 7.5
 set avoid_last {}
 set signal_layers M2-M6
+set density_caps {}
 source $::env(FLOW_DIR)/place.tcl

@@ -25,9 +25,14 @@ set partition_height [microns [$partition getHeight]]
 set column_width [snap 45.0 $site_width]
 set channel [snap 6.0 $site_width]
 set north_strip [snap 4.0 $row_height]
-set south_strip [snap 12.0 $row_height]
+# The partitions block M1 to M6, so every east-west wire of the update bus, the read-back bus and the
+# partitions' scan and control pins runs in the south strip, about 430 of them past pipe 0. At 12 um the
+# strip's horizontal tracks fell short by half, so it is 20 um tall.
+set south_strip [snap 20.0 $row_height]
 set margin 0.54
-set core_width [expr {$column_width + 4 * $partition_width + 3 * $channel}]
+# A channel also parts the column from pipe 0, where the column's wires turn south into the strip; with
+# pipe 0 abutting the column they all crowded its south-west corner.
+set core_width [expr {$column_width + 4 * $partition_width + 4 * $channel}]
 set core_height [expr {$south_strip + $partition_height + $north_strip}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -37,10 +42,13 @@ initialize_floorplan -site asap7sc7p5t \
 source $platform/openRoad/make_tracks.tcl
 
 # partitions, west to east, all in R0
+# Each origin lies on the M5 track pitch, which both levels start alike, so that the partitions' M5 pins
+# fall on the top's tracks.
 set partition_y [expr {$margin + $south_strip}]
 set partition_x {}
 for {set index 0} {$index < 4} {incr index} {
-  set x [expr {$margin + $column_width + $index * ($partition_width + $channel)}]
+  set x [expr {$margin + $column_width + $channel + $index * ($partition_width + $channel)}]
+  set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
   place_macro -macro_name u_pipe$index -location [list $x $partition_y] -orientation R0 -exact
   [$block findInst u_pipe$index] setPlacementStatus FIRM
   lappend partition_x $x
@@ -75,6 +83,12 @@ foreach name [concat $buffers [lsort $shadows]] {
   $inst setPlacementStatus FIRM
   set y [expr {$y - 2 * $keepout}]
 }
+
+# The south strip east of the column, as a region that placement fills to a share only, so that the
+# engine's logic stays in the column and the strip keeps its tracks for the buses and their stages.
+set bus_strip [odb::dbRegion_create $block bus_strip]
+odb::dbBox_create $bus_strip [expr {round(($margin + $column_width + $channel) * $dbu)}] [expr {round($margin * $dbu)}] \
+  [expr {round(($margin + $core_width) * $dbu)}] [expr {round($partition_y * $dbu)}]
 
 # taps; the 6 um channels are too narrow for rows of their own and stay free for routing
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

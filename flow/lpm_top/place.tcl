@@ -4,4 +4,5 @@ set band_width 7.5
 # No chain may end on a reset synchronizer's first stage, whose output can be metastable.
 set avoid_last {*first_stage*}
 set signal_layers M2-M7
+set density_caps {bus_strip 30}
 source $::env(FLOW_DIR)/place.tcl

@@ -1,0 +1,72 @@
+# clock tree, then setup and hold repair at the slow and fast corners
+# The level's own script sets signal_layers, tree_buffers, root_buffer, leaf_size, leaf_diameter, max_skew
+# and the margins, and sources this file.
+source $::env(FLOW_DIR)/lib.tcl
+read_db $::env(RESULTS)/3_place.odb
+read_sdc $::env(CONSTRAINTS)/func.sdc
+set_thread_count 4
+set top_layer [lindex [split $signal_layers -] 1]
+set_routing_layers -signal $signal_layers -clock M4-$top_layer
+set block [ord::get_db_block]
+
+# The tree is routed on M5 and M6, whose resistance is well under the platform's mean clock wire.
+set_wire_rc -clock -layer M5
+
+# tree
+# The SRAMs stay on their clock nets, so that the builder hangs them on the register tree with the
+# registers that feed and read them; 4_cts.sram_clocks.rpt shows where they landed.
+# The trunk gets no non-default rule: the extraction leaves such nets without wires, so their delay would go
+# unseen in every routed report.
+set tree_options [list -buf_list $tree_buffers -root_buf $root_buffer \
+  -sink_clustering_size $leaf_size -sink_clustering_max_diameter $leaf_diameter -apply_ndr none]
+hook clock_tree
+clock_tree_synthesis {*}$tree_options
+
+# Port budgets now count from the registers' mean arrival, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $::env(CONSTRAINTS)/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Clocks that the chip aligns at the pins are balanced by a chain of buffers at the root of the earlier
+# one, until its registers' mean arrival is within half a buffer of the other's at the slow corner.
+foreach {early late} $balanced_clocks {
+  set port [[$block findBTerm $early] getNet]
+  lassign [[$block findBTerm $early] getFirstPinLocation] found x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  set count 0
+  set gap [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+  set step 0.0
+  while {$gap > $step / 2 && $count < 40} {
+    insert_buffer -net $port -buffer_cell $delay_buffer -location $location \
+      -buffer_name ${early}_delay_$count -net_name ${early}_delay_$count
+    incr count
+    estimate_parasitics -placement
+    set before $gap
+    set gap [expr {[mean_clock_arrival $late slow] - [mean_clock_arrival $early slow]}]
+    set step [expr {$before - $gap}]
+  }
+  puts [format "cts: %d %s at the root of %s, which now arrives %.1f ps before %s" $count $delay_buffer $early $gap $late]
+}
+report_clock_latency -digits 1 > $::env(REPORTS)/4_cts.latency_before_repair.rpt
+
+# repair at both corners
+repair_limits
+repair_timing -setup -setup_margin $setup_margin
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+check_placement -verbose
+
+# reports
+estimate_parasitics -placement
+report_timing_by_corner 4_cts
+report_clock_latency -digits 1 > $::env(REPORTS)/4_cts.latency.rpt
+report_clock_skew -digits 1 >> $::env(REPORTS)/4_cts.latency.rpt
+report_clock_skew -hold -digits 1 >> $::env(REPORTS)/4_cts.latency.rpt
+report_clock_arrivals 4_cts
+report_macro_clocks 4_cts
+
+write_db $::env(RESULTS)/4_cts.odb
+write_def $::env(RESULTS)/4_cts.def
