@@ -1,0 +1,49 @@
+# Continuous integration steps; `make ci` runs them all and prints a closing count.
+
+SIGNOFF := signoff
+CI_OUT := $(BUILD)/signoff
+CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
+
+.PHONY: ci model $(CI_STEPS)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+		else failed=$$((failed + 1)); echo "== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# reference model and its vectors
+ci-model:
+	$(MAKE) -C model test check-vectors
+
+# the own checks fail on their planted faults
+ci-checks:
+	scripts/self_test --simulator "$(SIMULATE)"
+
+# bench, design description and lock on each level
+ci-function-pipe:
+	$(SIGNOFF) run signoff/lpm_pipe.toml --only lock,design,bench --out $(CI_OUT)/ci_pipe_function
+
+ci-function-top:
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench --out $(CI_OUT)/ci_top_function
+
+# floorplan and scan targets of the placed partition
+ci-floorplan: ci-flow
+	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/3_place.def --start $(PIPE)/2_1_floorplan.def \
+		--chains $(PIPE)/scan_chains.txt --pending signoff/pending
+
+# constraints and taps before routing
+ci-early-pipe: ci-flow
+	$(SIGNOFF) run signoff/lpm_pipe.toml --early $(PIPE)/3_place.def --out $(CI_OUT)/ci_pipe_early
+
+ci-early-top: top-synth
+	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ci_top_early
+
+# update models, outside CI
+model:
+	command -v rumur >/dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+	$(MAKE) -C model all
