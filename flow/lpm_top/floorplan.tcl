@@ -32,7 +32,11 @@ set south_strip [snap 20.0 $row_height]
 set margin 0.54
 # A channel also parts the column from pipe 0, where the column's wires turn south into the strip; with
 # pipe 0 abutting the column they all crowded its south-west corner.
-set core_width [expr {$column_width + 4 * $partition_width + 4 * $channel}]
+# East of pipe 3 the core runs on by one keep-out, since the partition's origin is floored to the M5
+# pitch and its east edge would otherwise stop a fraction of a um short of the core's edge, with its
+# keep-out outside the core.
+set keepout 1.08
+set core_width [snap [expr {$column_width + 4 * $partition_width + 4 * $channel + $keepout}] $site_width]
 set core_height [expr {$south_strip + $partition_height + $north_strip}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -56,7 +60,6 @@ for {set index 0} {$index < 4} {incr index} {
 
 # SRAMs along the column's east side, pins to the west where its logic lies: the command buffer north,
 # next to the AXI4-Lite slave, and the two shadows below it, nearer the engine at the south-east corner.
-set keepout 1.08
 set shadows {}
 set buffers {}
 foreach inst [$block getInsts] {

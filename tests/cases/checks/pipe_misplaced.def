@@ -1,4 +1,4 @@
-# lpm_pipe with misplaced macros, pins, a cell in a keep-out and faulty chains
+# lpm_pipe with misplaced macros, pins, a cell in a keep-out, faulty chains and too many SLVT cells
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -7,7 +7,7 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 74628 171450 ) ;
 ROW ROW_0 asap7sc7p5t 18360 540 N DO 186 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 18360 170640 FS DO 186 BY 1 STEP 54 0 ;
-COMPONENTS 12 ;
+COMPONENTS 13 ;
     - u_level16.u_ram fakeram_256x128 + FIXED ( 540 86304 ) N ;
     - u_level32.u_entries_low.u_ram fakeram_256x128 + FIXED ( 540 1104 ) FN ;
     - u_tenant_dir.u_ram fakeram_256x64 + FIXED ( 29518 128304 ) N ;
@@ -16,7 +16,8 @@ COMPONENTS 12 ;
     - u_level32.u_entries_high.u_ram fakeram_256x128 + FIXED ( 29518 1104 ) N ;
     - u_level24.u_entries_low.u_ram fakeram_256x128 + FIXED ( 57368 86304 ) N ;
     - u_level24.u_entries_high.u_ram fakeram_256x128 + FIXED ( 57368 1104 ) N ;
-    - input_buffer BUFx2_ASAP7_75t_R + PLACED ( 17820 50220 ) N ;
+    - input_buffer BUFx2_ASAP7_75t_SL + PLACED ( 17820 50220 ) N ;
+    - spare_buffer BUFx2_ASAP7_75t_SL + PLACED ( 18360 170640 ) FS ;
     - flop0 SDFHx1_ASAP7_75t_R + PLACED ( 20000 50220 ) N ;
     - flop1 SDFHx1_ASAP7_75t_R + PLACED ( 22000 50220 ) N ;
     - flop2 SDFHx1_ASAP7_75t_R + PLACED ( 24000 50220 ) N ;

@@ -1,4 +1,4 @@
-# lpm_top with a 1.5:1 die, misplaced partitions and pins, and too few fabric tracks
+# lpm_top with a 1.5:1 die, misplaced partitions and pins, too few fabric tracks and a wire on one
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -47,7 +47,8 @@ SPECIALNETS 1 ;
       + ROUTED M7 544 + SHAPE STRIPE ( 10000 0 ) ( 10000 200000 ) ;
 END SPECIALNETS
 NETS 2 ;
-    - scan_in[0] ( PIN scan_in[0] ) ( u_pipe0 scan_in[0] ) + USE SIGNAL ;
+    - scan_in[0] ( PIN scan_in[0] ) ( u_pipe0 scan_in[0] ) + USE SIGNAL
+      + ROUTED M7 ( 30016 100000 ) ( * 150000 ) ;
     - scan_out[0] ( PIN scan_out[0] ) ( u_pipe0 scan_out[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
