@@ -1,0 +1,13 @@
+// small top for the flat timing check: a register feeding two partitions in a row
+module flat_top (clk, in_data, out_data);
+  input clk;
+  input in_data;
+  output out_data;
+
+  wire launch_qn;
+  wire middle;
+
+  DFFHQNx1_ASAP7_75t_R launch (.CLK(clk), .D(in_data), .QN(launch_qn));
+  flat_pipe u_pipe0 (.clk(clk), .in_data(launch_qn), .out_data(middle));
+  flat_pipe u_pipe1 (.clk(clk), .in_data(middle), .out_data(out_data));
+endmodule
