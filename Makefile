@@ -22,5 +22,47 @@ signoff-top: $(TOP)/6_final.gds $(VIEW_FILES)
 
 signoff: signoff-pipe
 	$(MAKE) signoff-top
+	$(MAKE) checks
+
+# own checks on the final levels: floorplan and scan targets, scan shift, four-state reset, flat timing
+CHECKS := $(BUILD)/checks
+CHECK_STEPS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
+	check-four-state-netlist check-flat-timing
+.PHONY: checks $(CHECK_STEPS)
+
+checks:
+	@mkdir -p $(CHECKS); passed=0; failed=0; \
+	for step in $(CHECK_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(CHECKS)/$$step.log 2>&1; then passed=$$((passed + 1)); echo "pass  $$step"; \
+		else failed=$$((failed + 1)); echo "FAIL  $$step"; tail -15 $(CHECKS)/$$step.log; fi; \
+	done; \
+	echo "checks: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+check-floorplan-pipe: $(PIPE)/6_final.gds
+	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/6_final.def --start $(PIPE)/2_1_floorplan.def \
+		--chains $(PIPE)/scan_chains.txt --pending signoff/pending
+
+check-floorplan-top: $(TOP)/6_final.gds
+	scripts/check_floorplan --level lpm_top --def $(TOP)/6_final.def --chains $(TOP)/scan_chains.txt \
+		--lef $(VIEWS)/lpm_pipe.lef --pending signoff/pending
+
+check-scan-pipe: $(PIPE)/6_final.gds
+	scripts/scan_shift --top lpm_pipe --netlist $(PIPE)/6_final.v --simulator "$(SIMULATE)" --build $(CHECKS)/scan_pipe
+
+check-scan-top: $(TOP)/6_final.gds
+	scripts/scan_shift --top lpm_top --netlist $(TOP)/6_final.v --netlist $(PIPE)/6_final.v \
+		--simulator "$(SIMULATE)" --build $(CHECKS)/scan_top
+
+check-four-state-rtl:
+	scripts/four_state --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_rtl
+
+check-four-state-netlist: $(TOP)/6_final.gds
+	scripts/four_state --netlist $(TOP)/6_final.v --netlist $(PIPE)/6_final.v --simulator "$(SIMULATE)" \
+		--build $(CHECKS)/four_state_netlist
+
+check-flat-timing: $(TOP)/6_final.gds
+	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(TOP)/6_final.v --partition-netlist $(PIPE)/6_final.v \
+		--top-spef $(TOP)/6_final.spef --partition-spef $(PIPE)/6_final.spef --build $(CHECKS)/flat_timing
 
 include ci.mk

@@ -22,7 +22,7 @@ ci-model:
 
 # the own checks fail on their planted faults
 ci-checks:
-	scripts/self_test --simulator "$(SIMULATE)"
+	scripts/self_test --simulator "$(SIMULATE)" --sta "$(LAYOUT)" --build $(BUILD)/checks/self_test
 
 # bench, design description and lock on each level
 ci-function-pipe:
