@@ -29,32 +29,47 @@ run that hangs, and the last line of a passing run is ``BENCH PASS``.
    * - run (``+test=``)
      - what it shows
    * - ``workload``
-     - sustained lookups on all four pipes with no updates in the measured
-       window; prints ``lookups_per_cycle`` and ``max_latency_cycles`` and gives
-       the activity for power
+     - a table of up to 96 routes over six tenants, then every pipe offered a
+       request in every cycle for 2,000 cycles while only register reads run;
+       prints ``lookups_per_cycle`` and gives the activity for power
    * - ``levels``
      - every hit level for IPv4 and IPv6 in every pipe, inside and outside the
-       tenant's root
+       tenant's root, then 400 cycles of half-load traffic over the same routes
    * - ``vectors``
      - replays ``tests/cases/model_vectors.hex`` from the Python model
    * - ``resets``
      - each reset alone in mid-traffic, with a part-full buffer and a
-       half-written command, and an access in the first cycle after each reset
-       ends
+       half-written command, both together, and an access in the first cycle
+       after each reset ends; the first lookups after the clear, on tenant 255
+       and bucket 255 (the clear's last rows), must miss; the first refusal
+       after a core reset keeps its row and cause, for each of the 11 ways in
+       which the engine refuses
    * - ``axi``
-     - register map, SLVERR cases, full buffer, ordering, back-pressure on B and
-       R, AW and W in different cycles
+     - register map, SLVERR cases, ordering, back-pressure on B and R, AW and W
+       in different cycles, and pushes into a full buffer under full lookup load
    * - ``updates``
-     - adds and deletes at every level with every pipe busy in every cycle;
-       prints ``lookups_lost_per_row``
+     - adds and deletes at every level, then 60 random commands, with every pipe
+       busy in every cycle; prints ``lookups_lost_per_row``
    * - ``review``
-     - the review cases R1, R3, R4, R5, R8 and S1, S2, S5
+     - the review cases R1, R3, R4, R5, R8 and S1, S2, S5, the short table
+       filled three times from empty, and a refusal for each exhausted resource
+       that leaves every lookup as it was
    * - ``chunks``
-     - chunk allocation, release and reuse at both levels
+     - chunk allocation, refusal, release and reuse at both levels, each chunk
+       in turn as the only free one, parent entries at one bitmap offset (see
+       below), and deletes that fall to their covers
    * - ``tenants``
-     - roots and defaults across tenants and families
+     - roots and defaults across tenants 0, 1, 127, 128, 254 and 255, route
+       lengths at the edges of each level, and tenant sets racing lookups
    * - ``random``
      - seeds 1, 2 and 3: random command and lookup mixes
+
+The ``chunks`` run puts all 16 level-32 chunks under level-24 entries at offset
+9 of their bitmap groups (entries 9, 41 and so on up to 233 of two /16s). It then
+fills a third /16's level-24 chunk and rewrites rows of it, and every entry at
+that offset, which is no parent, must still answer with its own route. The
+engine marks the pivots of a group from its chunk table, so this case is
+where a parent record that matches too widely shows.
 
 The bench runs in Verilator as the sign-off command builds it and in the
 four-state simulator. Before it was run on the RTL, each check was seen to fail
@@ -65,14 +80,61 @@ without W).
 Figures
 ~~~~~~~
 
-``lookups_per_cycle`` counts lookups taken over all four pipes per ``clk``
-cycle in a window of at least 1,000 cycles. ``max_latency_cycles`` is the
-largest number of ``clk`` edges from a request's acceptance edge to the edge
-that samples its response. ``lookups_lost_per_row`` counts, over the
-``updates`` run, the cycles in which a pipe had a request offered and its ready
-low, divided by the number of write slots. The requirement allows one cycle in
-every pipe for each row written, which is 4 for the engine, and one more in one
-pipe for each partial row read while every pipe is busy.
+``lookups_per_cycle`` comes from the ``workload`` run. It counts the lookups
+taken over all four pipes per ``clk`` cycle in a window of 2,000 cycles or a
+little more, in which every pipe is offered a request in every cycle and no
+command runs. ``max_latency_cycles`` is printed by every run, and the figure we
+quote is the ``workload`` run's. It is the largest number of ``clk`` edges from
+a request's acceptance edge to the edge that samples its response, and any
+response that is not exactly 8 cycles late fails the run anyway.
+
+``lookups_lost_per_row`` comes from the ``updates`` run. It counts the cycles in
+which a pipe had a request offered and its ready low, summed over the four
+pipes, and divides them by the fewest that any one pipe lost. Every write slot
+costs each pipe exactly one lookup, so that divisor stands for the number of
+write slots, and a read slot that lands on a busy pipe adds one to the sum. The
+requirement allows one cycle in every pipe for each row written, which is 4 for
+the engine, and one more in one pipe for each partial row read while every pipe
+is busy.
+
+Mutants
+~~~~~~~
+
+The sign-off command's mutants check runs all twelve runs against mutants of the
+RTL. In ``signoff run signoff/lpm_top.toml --only bench,mutants`` the top's bench
+caught 25 of the 30 drawn over all modules against a bar of 26, and 18 of the 20
+drawn in control logic against a bar of 14. The ``chunks`` offset case above was
+written for one of the 30, which it catches. The check on the clear's last rows
+in ``resets`` was seen to fail on a copy of the RTL whose clear skipped rows 248
+to 255, but it does not catch the mutant of the clear in the table below. The
+five survivors change nothing that the interface lets the ports show, for the
+reasons below, which come from reading the RTL and are not proved.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - why no run sees it
+   * - ``lpm_update_engine.sv`` line 1305, the ``ST_PLAN`` match inverted for
+       ``child_next_hop``
+     - The register is then loaded in every other state from the command's
+       fields and flags, which hold still from the way lookup until the child
+       pass reads it, so it reads the same value.
+   * - ``lpm_update_bus.sv`` line 119, stage 3 address and data not loaded
+       during a core reset
+     - Pipe 3 reads those registers only with a slot, and every slot loads them.
+   * - ``lpm_clock_gate.sv`` line 9, level-32 chunk 14's table clocked on the
+       falling edge
+     - Its updates land half a cycle early, and the engine never reads a chunk
+       table in the cycle in which it changes.
+   * - ``lpm_top.sv`` line 282, pipe 3 never seen with a request offered
+     - Read slots go to pipe 3 whenever all four pipes are busy. That shows only
+       in which pipe loses the lookup, and the interface leaves the pipe to the
+       engine.
+   * - ``lpm_update_engine.sv`` line 763, clear slot 247 flagged as the last
+       too
+     - The 256 clear slots run back to back and each holds the pipe's ready low,
+       so the ready still rises after slot 255.
 
 Reference model and update models
 ---------------------------------

@@ -1326,6 +1326,7 @@ package lpm_bench_pkg;
     task test_resets();
       logic [31:0] data;
       logic [63:0] word;
+      logic [15:0] last_group;
       watchdog_edges = 16000;
       use_space('{8'd1}, '{16'h0a01}, '{32'h2001_0db8});
 
@@ -1338,6 +1339,13 @@ package lpm_bench_pkg;
       add_route(1, 1'b0, 8, ip(10, 0, 0, 0), 104);
       add_route(1, 1'b0, 17, ip(10, 1, 128, 0), 105);
       delete_route(1, 1'b0, 24, ip(10, 9, 9, 0));
+
+      // tenant 255 and bucket 255 are cleared by the last slot of the table clear
+      last_group = 16'h0a00;
+      while (bucket_of(1'b0, 8'd255, last_group) != 8'hFF)
+        last_group++;
+      set_tenant(255, 1'b1, 32'h2001_0db8, 1'b1, 14'd2551, 1'b1, 14'd2552);
+      add_route(255, 1'b0, 16, {last_group, 16'h0}, 2553);
       check_error();
       traffic_on(0);
       idle_cycles(30);
@@ -1377,6 +1385,10 @@ package lpm_bench_pkg;
         begin
           idle_cycles(12);
           core_reset_release();
+          for (int p = 0; p < 4; p++) begin
+            lookup(p, 255, 1'b0, v4({last_group, 16'(random_test())}), 1'b1, 0, 0);
+            lookup(p, 255, 1'b1, v6(32'h2001_0db8, random_test()), 1'b1, 0, 0);
+          end
         end
         begin
           idle_cycles(120);
@@ -2310,6 +2322,54 @@ package lpm_bench_pkg;
         bench_error("chunks: bench setup left chunks in use");
     endtask
 
+    // Every level-32 chunk is given a parent entry at offset 9 of its level-24 bitmap group,
+    // under two /16s. A third /16's chunk is then filled and partly rewritten, and its entries
+    // at that offset, which are no parent, must answer with their own routes.
+    task share_parent_offset();
+      logic [15:0] parents [2];
+      logic [15:0] other;
+      bit          added;
+      parents = '{16'h3400, 16'h3401};
+      other = 16'h3402;
+      set_tenant(23, 1'b0, 32'h0, 1'b1, 14'd2500, 1'b0, 14'd0);
+      if (model.level32_chunks != 0)
+        bench_error("chunks: bench setup found level-32 chunks in use");
+      foreach (parents[i]) begin
+        add_route(23, 1'b0, 16, {parents[i], 16'h0}, 14'(2510 + i));
+        for (int group = 0; group < 8; group++)
+          add_if_fits(make_route(1'b0, 23, 28, {parents[i], 8'(32 * group + 9), 8'h50}),
+                      14'(2520 + 8 * i + group), added);
+        wait_idle();
+      end
+      if (model.level32_chunks != CHUNKS_PER_LEVEL)
+        bench_error("chunks: bench setup did not fill level 32");
+
+      // a new chunk filled from its /16, then rows rewritten around the offset
+      add_route(23, 1'b0, 16, {other, 16'h0}, 14'd2540);
+      add_route(23, 1'b0, 24, {other, 8'd41, 8'h00}, 14'd2541);
+      wait_idle();
+      sweep_offset(23, other, 9);
+      add_route(23, 1'b0, 20, {other, 8'd64, 8'h00}, 14'd2542);
+      add_route(23, 1'b0, 24, {other, 8'd233, 8'h00}, 14'd2543);
+      add_route(23, 1'b0, 24, {other, 8'd136, 8'h00}, 14'd2544);
+      wait_idle();
+      sweep_offset(23, other, 9);
+      foreach (parents[i])
+        sweep_offset(23, parents[i], 9);
+
+      delete_routes(23, 16, 32, parents[0], other);
+      if (model.level24_chunks != 0 || model.level32_chunks != 0)
+        bench_error("chunks: bench setup left chunks in use");
+    endtask
+
+    // entries at one offset of every bitmap group of a /16, and their neighbours
+    task sweep_offset(logic [7:0] tenant, logic [15:0] group16, int offset);
+      for (int group = 0; group < 8; group++)
+        for (int entry = 32 * group + offset - 1; entry <= 32 * group + offset + 1; entry++)
+          expect_model(tenant, 1'b0, 0, {group16, 8'(entry), 8'(random_test())});
+      wait_lookups();
+    endtask
+
     // chunks: filled, refused, released and reused at both levels, then deletes and their covers
     task test_chunks();
       bit          added;
@@ -2362,6 +2422,7 @@ package lpm_bench_pkg;
       // every chunk in turn as the only free one
       rotate_chunks(1'b0);
       rotate_chunks(1'b1);
+      share_parent_offset();
 
       // level 32, two rounds under a few level-24 entries
       add_route(20, 1'b0, 16, ip(10, 1, 0, 0), 300);
