@@ -1,5 +1,8 @@
 include = "signoff/lpm_top.limits.toml"
 design = "designs/lpm_top.json"
+# In every mode the two clocks come from the chip with their common edges aligned (axi_clk is clk divided
+# by two in functional mode, and both run at 10 ns in the scan modes).
+related_clocks = [["axi_clk", "clk"]]
 
 [files]
 synth = "build/lpm_top/1_synth.v"
@@ -48,5 +51,10 @@ reason = "scan flops and chains are inserted after placement"
 
 [[allow]]
 what = "unread_input"
-names = ["c0_req_hash", "c1_req_hash", "c2_req_hash", "c3_req_hash", "c0_req_addr[63:32]", "c1_req_addr[63:32]", "c2_req_addr[63:32]", "c3_req_addr[63:32]"]
-reason = "the flow hash is read only by the final revision's member select; address bits 63 to 32 are read by neither family"
+names = ["c*_req_addr[32]", "c*_req_addr[33]", "c*_req_addr[34]", "c*_req_addr[35]", "c*_req_addr[36]", "c*_req_addr[37]", "c*_req_addr[38]", "c*_req_addr[39]", "c*_req_addr[40]", "c*_req_addr[41]", "c*_req_addr[42]", "c*_req_addr[43]", "c*_req_addr[44]", "c*_req_addr[45]", "c*_req_addr[46]", "c*_req_addr[47]", "c*_req_addr[48]", "c*_req_addr[49]", "c*_req_addr[50]", "c*_req_addr[51]", "c*_req_addr[52]", "c*_req_addr[53]", "c*_req_addr[54]", "c*_req_addr[55]", "c*_req_addr[56]", "c*_req_addr[57]", "c*_req_addr[58]", "c*_req_addr[59]", "c*_req_addr[60]", "c*_req_addr[61]", "c*_req_addr[62]", "c*_req_addr[63]"]
+reason = "address bits 63 to 32 are read by neither family; the partitions take bits 31 to 0"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so the low bit of each response is 0"
