@@ -24,12 +24,12 @@ ci-model:
 ci-checks:
 	scripts/self_test --simulator "$(SIMULATE)" --sta "$(LAYOUT)" --build $(BUILD)/checks/self_test
 
-# bench, design description and lock on each level
+# bench, coverage and mutants, design description and lock on each level
 ci-function-pipe:
-	$(SIGNOFF) run signoff/lpm_pipe.toml --only lock,design,bench --out $(CI_OUT)/ci_pipe_function
+	$(SIGNOFF) run signoff/lpm_pipe.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_pipe_function
 
 ci-function-top:
-	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench --out $(CI_OUT)/ci_top_function
+	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
 
 # floorplan and scan targets of the placed partition
 ci-floorplan: ci-flow
