@@ -555,6 +555,15 @@ for the next cycle and reads then. A read slot therefore costs at most one
 lookup in one pipe, and none where that pipe is idle. The engine sends no
 further slot until the read data has returned.
 
+The engine chooses the pipe for a read when it sends the slot, whether the read
+has a slot of its own or rides on a write slot. It takes the lowest-numbered
+pipe whose cluster offered no request (``cN_req_valid`` low) in the cycle
+before, and where all four clusters offered one, the pipes take turns in the
+order 0, 1, 2, 3. A read sent by turn moves the turn on even where it rides on a
+write slot and costs no lookup. Under full load on all four clusters the lost
+lookups therefore fall evenly on them, to within one read slot and a quarter of
+the reads that rode on write slots.
+
 Tables
 ~~~~~~
 
