@@ -49,7 +49,8 @@ run that hangs, and the last line of a passing run is ``BENCH PASS``.
        in different cycles, and pushes into a full buffer under full lookup load
    * - ``updates``
      - adds and deletes at every level, then 60 random commands, with every pipe
-       busy in every cycle; prints ``lookups_lost_per_row``
+       busy in every cycle; prints ``lookups_lost_per_row`` and checks how the
+       lost lookups fall on the clusters (see below)
    * - ``review``
      - the review cases R1, R3, R4, R5, R8 and S1, S2, S5, the short table
        filled three times from empty, and a refusal for each exhausted resource
@@ -70,6 +71,51 @@ fills a third /16's level-24 chunk and rewrites rows of it, and every entry at
 that offset, which is no parent, must still answer with its own route. The
 engine marks the pivots of a group from its chunk table, so this case is
 where a parent record that matches too widely shows.
+
+The ``updates`` run also checks the engine's choice of pipe for reads. Every
+cluster offers a request in every cycle while the lost lookups are counted, so
+each read goes to the next pipe in turn and every cluster loses the same
+lookups to write slots. No cluster may lose more than its even share (a quarter
+of all lookups lost) by more than 3. The turns alone allow three quarters of a
+lookup. A read that rides on a write slot also takes a turn but costs no lookup,
+so a quarter of those reads can add to one cluster's excess. The run has eight
+of them in the four-state simulator and nine in Verilator, counted at the engine
+in a probe outside the bench, which brings the bound to 3. The run fails if a
+cluster offers no request while the count runs, because an idle cluster takes
+reads out of turn. The four-state simulator pushes 125 commands in this run and
+Verilator 126, so their counts differ.
+
+.. list-table:: Lookups lost per cluster in the ``updates`` run
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - cluster 0
+     - cluster 1
+     - cluster 2
+     - cluster 3
+     - even share
+   * - as designed
+     - Verilator (``signoff run --only bench``)
+     - 1,235
+     - 1,235
+     - 1,234
+     - 1,233
+     - 1,234.25
+   * - as designed
+     - four-state simulator
+     - 1,146
+     - 1,141
+     - 1,145
+     - 1,143
+     - 1,143.75
+   * - a copy in which cluster 3 is never seen offering a request
+     - Verilator, built as the sign-off command builds it
+     - 1,411
+     - 1,411
+     - 1,411
+     - 1,503
+     - 1,434.00
 
 The bench runs in Verilator as the sign-off command builds it and in the
 four-state simulator. Before it was run on the RTL, each check was seen to fail
@@ -101,14 +147,17 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutants check runs all twelve runs against mutants of the
-RTL. In ``signoff run signoff/lpm_top.toml --only bench,mutants`` the top's bench
-caught 25 of the 30 drawn over all modules against a bar of 26, and 18 of the 20
-drawn in control logic against a bar of 14. The ``chunks`` offset case above was
-written for one of the 30, which it catches. The check on the clear's last rows
-in ``resets`` was seen to fail on a copy of the RTL whose clear skipped rows 248
-to 255, but it does not catch the mutant of the clear in the table below. The
-five survivors change nothing that the interface lets the ports show, for the
-reasons below, which come from reading the RTL and are not proved.
+RTL. In ``signoff run signoff/lpm_top.toml --only bench,mutants`` the top's
+bench caught 26 of the 30 drawn over all modules against a bar of 26, and 18 of
+the 20 drawn in control logic against a bar of 14. The ``chunks`` offset case
+above was written for one of the 30, which it catches, and the even-share check
+in ``updates`` catches another (``lpm_top.sv`` line 282, pipe 3 never seen with
+a request offered), which had survived before that check was added. The check on
+the clear's last rows in ``resets`` was seen to fail on a copy of the RTL whose
+clear skipped rows 248 to 255, but it does not catch the mutant of the clear in
+the table below. The four survivors change nothing that the interface lets the
+ports show, for the reasons below, which come from reading the RTL and are not
+proved.
 
 .. list-table::
    :header-rows: 1
@@ -127,10 +176,6 @@ reasons below, which come from reading the RTL and are not proved.
        falling edge
      - Its updates land half a cycle early, and the engine never reads a chunk
        table in the cycle in which it changes.
-   * - ``lpm_top.sv`` line 282, pipe 3 never seen with a request offered
-     - Read slots go to pipe 3 whenever all four pipes are busy. That shows only
-       in which pipe loses the lookup, and the interface leaves the pipe to the
-       engine.
    * - ``lpm_update_engine.sv`` line 763, clear slot 247 flagged as the last
        too
      - The 256 clear slots run back to back and each holds the pipe's ready low,

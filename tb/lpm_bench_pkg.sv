@@ -17,6 +17,13 @@ package lpm_bench_pkg;
     localparam int AXI_WAIT_LIMIT = 2000;
     localparam int ERROR_LIMIT = 25;
 
+    // Under full load the reads go to the pipes in turn, but a read that rides
+    // on a write slot takes a turn too and costs no lookup. A cluster can then
+    // lose one read slot more than its even share, plus a quarter of the riding
+    // reads. The updates run has eight or nine of those (counted at the engine),
+    // so it allows three lookups.
+    localparam int SHARE_MARGIN = 3;
+
     localparam logic [1:0] OKAY = 2'b00;
     localparam logic [1:0] SLVERR = 2'b10;
 
@@ -98,6 +105,7 @@ package lpm_bench_pkg;
     // statistics
     longint       taken [4];
     longint       lost [4];
+    longint       unoffered [4];
     bit           counting_lost;
     int           max_latency;
     int           seen_level [4][2][8];
@@ -225,6 +233,8 @@ package lpm_bench_pkg;
         end else if (monitor_on && counting_lost) begin
           lost[pipe]++;
         end
+      end else if (monitor_on && counting_lost) begin
+        unoffered[pipe]++;
       end
     endfunction
 
@@ -1852,8 +1862,10 @@ package lpm_bench_pkg;
       fill_table(30, 10);
       traffic_on(0);
       idle_cycles(20);
-      for (int p = 0; p < 4; p++)
+      for (int p = 0; p < 4; p++) begin
         lost[p] = 0;
+        unoffered[p] = 0;
+      end
       counting_lost = 1'b1;
 
       // each level added and deleted in turn
@@ -1900,11 +1912,22 @@ package lpm_bench_pkg;
         if (lost[p] < fewest)
           fewest = lost[p];
       end
-      $display("updates: lookups lost per pipe %0d %0d %0d %0d", lost[0], lost[1], lost[2], lost[3]);
+      $display("updates: lookups lost per cluster %0d %0d %0d %0d, even share %0.2f, margin %0d",
+               lost[0], lost[1], lost[2], lost[3], real'(total) / 4.0, SHARE_MARGIN);
       if (fewest == 0)
         bench_error("updates: no write slot reached the pipes");
       else
         $display("FIGURE lookups_lost_per_row %0.3f", real'(total) / real'(fewest));
+
+      // read slots shared out by turns
+      for (int p = 0; p < 4; p++) begin
+        if (unoffered[p] != 0)
+          bench_error($sformatf("updates: cluster %0d offered no request in %0d cycles, so the turns were not checked",
+                                p, unoffered[p]));
+        else if (4 * lost[p] > total + 4 * SHARE_MARGIN)
+          bench_error($sformatf("updates: cluster %0d lost %0d lookups, over its even share %0.2f by more than %0d",
+                                p, lost[p], real'(total) / 4.0, SHARE_MARGIN));
+      end
     endtask
 
     // review cases
@@ -2717,6 +2740,7 @@ package lpm_bench_pkg;
         floor_state[p] = 0;
         taken[p] = 0;
         lost[p] = 0;
+        unoffered[p] = 0;
         for (int f = 0; f < 2; f++)
           for (int l = 0; l < 8; l++)
             seen_level[p][f][l] = 0;
