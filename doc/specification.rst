@@ -167,8 +167,9 @@ their pointers swap, no lookup sees a partial table.
 
 Only a row that changes in part needs its current contents. Such a read rides
 on a write slot of another macro where it can, and otherwise takes a cycle in
-which the selected pipe has no request. Only when that pipe is busy in every
-cycle does a read cost one lookup, so a partial row changed under full load
+which the selected pipe has no request. The engine selects a pipe whose cluster
+offered no request in the cycle before, and otherwise the pipes take turns. Only
+when that pipe is busy in every cycle does a read cost one lookup, so a partial row changed under full load
 costs one cycle more than the requirement's one cycle per row written. The
 bench's run with updates under full load reports the lookups lost per row.
 
