@@ -147,6 +147,7 @@ package lpm_bench_pkg;
       if (errors >= ERROR_LIMIT) begin
         $display("stopping after %0d errors", errors);
         $display("BENCH FAIL");
+        $error("bench failed in test %s", test_name);
         finished = 1'b1;
         running = 1'b0;
         $finish;
@@ -202,6 +203,7 @@ package lpm_bench_pkg;
         if (vif.clk_edge >= watchdog_edges) begin
           $display("BENCH ERROR: watchdog expired at clk edge %0d in test %s", vif.clk_edge, test_name);
           $display("BENCH FAIL");
+          $error("bench failed in test %s", test_name);
           finished = 1'b1;
           running = 1'b0;
           $finish;
@@ -1053,8 +1055,10 @@ package lpm_bench_pkg;
       finished = 1'b1;
       if (errors == 0)
         $display("BENCH PASS");
-      else
+      else begin
         $display("BENCH FAIL");
+        $error("bench failed in test %s", test_name);
+      end
       $finish;
     endtask
 
