@@ -165,8 +165,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing [expr {$period - 0.544}] -pitch [expr {2 * $period}] \
-  -offset [expr {$fabric + ($period - $fabric - 0.544) / 2}]
+# A VDD and a VSS strap in every gap between the fabric's tracks: with one of each in every other gap the
+# drop at the partitions' pins came to 0.97% (VDD) and 0.99% (VSS) of the 1.0% allowed.
+set strap_pair [expr {2 * 0.544 + 1.0}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.0 -pitch $period \
+  -offset [expr {$fabric + ($period - $fabric - $strap_pair) / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
