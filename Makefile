@@ -8,6 +8,15 @@ include tools/flow.mk
 .PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top
 all: pipe-gds views top-gds pictures
 
+# the README's pictures of the final levels, coarser than the build's; generated, committed with this rule
+.PHONY: doc-pictures
+doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl
+	PICTURE_DEF=$(PIPE)/6_final.def PICTURE_PNG=doc/lpm_pipe.png PICTURE_RESOLUTION=0.12 \
+		$(DRAW) flow/picture.tcl > $(PIPE)/logs/doc_picture.log 2>&1
+	PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/lpm_top.png PICTURE_RESOLUTION=0.3 \
+		PARTITION_VIEWS=$(OUT)/lpm_pipe/views $(DRAW) flow/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
+	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png
+
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
 

@@ -206,11 +206,19 @@ by ``scripts/self_test``.
    * - ``scripts/check_floorplan``
      - the placed level against the floorplan and scan targets: starting
        utilization, macro columns and orientations, keep-outs, pin edges and
-       layers, routing layers, chains, their clock domains and lengths, and at
-       the top the aspect, channels and the M7 tracks kept free
+       layers, routing layers, chains, their clock domains and lengths, the SLVT
+       share, and at the top the aspect, channels, the M7 tracks kept free and
+       the top's own M7 wires (none on a reserved track, at most two thirds of
+       the tracks). ``make checks`` runs it on both final DEFs
    * - ``scripts/four_state``
      - a four-state simulation of the top after both resets, in which no control
        output may be unknown, on the RTL and on the netlists
    * - ``scripts/scan_shift``
      - a pattern shifted through every chain of a level's netlist, arriving after
        exactly the chain's length
+   * - ``scripts/flat_timing``
+     - both final netlists linked flat, the top's SPEF and the partition's SPEF
+       under each ``u_pipeN``, in the functional, shift and capture modes at the
+       slow and fast corners with 5% OCV; fails on negative setup or hold slack
+       and on a partition register more than 30 ps from the top's mean clock
+       arrival

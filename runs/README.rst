@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is a run that decided something; its record beside this file gives the
-report lines, the cause and the fix. Figures are at SS for setup and FF for
-hold, from the flow's own timing unless the stage is a sign-off run.
+report lines, the cause and the fix. Setup is at SS and hold at FF, as worst slack (positive when met),
+from the flow's own timing unless the stage is a sign-off run. DRC counts the router's violations in the
+layout stages and, in a sign-off run, the deck's markers outside the classes that stock blocks also
+break. A figure the record does not give reads "not recorded".
 
 .. list-table::
    :header-rows: 1
@@ -11,36 +13,110 @@ hold, from the flow's own timing unless the stage is a sign-off run.
    * - record
      - level
      - stage reached
+     - setup WNS, SS (ps)
+     - TNS (ps)
+     - hold WNS, FF (ps)
+     - global route overflow
+     - DRC
+     - cell area (um2)
      - outcome
    * - r01_pipe_clock_tree
      - lpm_pipe
      - clock tree
+     - +55.2
+     - 0
+     - not recorded
+     - not run
+     - not run
+     - not recorded
      - tree built on M5 with the SRAMs on the register tree
    * - r02_pipe_global_route
      - lpm_pipe
      - global route
-     - 277 tracks of overflow at the foot of the middle column, then 13 after the fix
+     - not recorded
+     - not recorded
+     - not recorded
+     - 277, then 13 tracks (1 with 32 entries)
+     - not run
+     - not recorded
+     - overflow at the foot of the middle column, cured by the M6 reserve and a south channel
    * - r03_pipe_detailed_route
      - lpm_pipe
      - detailed route
-     - 3 M4 spacing violations, then none
+     - +55.3 (sign-off +28.4)
+     - 0
+     - +10.0 (sign-off +6.5)
+     - not recorded
+     - 3, then 0 router violations
+     - not recorded
+     - M4 spacing at stacked SRAMs; routed stages read their SPEF back
    * - r04_top_global_route
      - lpm_top
-     - global route
-     - 23,977 tracks of horizontal overflow, cured by the floorplan fix in the record
+     - detailed route
+     - not recorded
+     - not recorded
+     - not recorded
+     - 23,977, then 10 tracks
+     - 0 router violations
+     - not recorded
+     - south strip widened, strip density cap, partitions on the M5 pitch
    * - r05_pipe_signoff_quick
      - lpm_pipe
-     - sign-off, slack, clocks, electrical
-     - slack and clocks pass, electrical failed and was repaired
+     - sign-off: slack, clocks, electrical
+     - +28.4, then +33.4
+     - 0
+     - +6.5, then +5.9
+     - not run
+     - not run
+     - not recorded
+     - slew on the scan enable tree found and repaired
    * - r06_pipe_signoff_first
      - lpm_pipe
      - whole sign-off
+     - +33.4
+     - 0
+     - +5.9
+     - not recorded
+     - 109 markers outside the stock classes
+     - 2,274.7
      - DRC at SRAM pins and one via rule, RTL mismatch after the short-table change
    * - r07_short_entries_32
      - lpm_pipe
-     - partition outline from 32 short entries
-     - 77.92 x 174.96 um, starting utilization 49.4%
+     - ECO
+     - +51.2
+     - 0
+     - +11.2
+     - 1 track
+     - 0 router violations
+     - 1,940.4 (synthesis)
+     - outline 77.92 x 174.96 um, starting utilization 49.4%
    * - r08_pipe_drc_vias
      - lpm_pipe
      - whole sign-off
+     - +53.9, then +51.6
+     - 0
+     - +10.8, then +10.2
+     - 1 track
+     - 1, then 0 markers outside the stock classes
+     - 2,589.4, then 2,597.6
      - last DRC marker removed; SIGNOFF PASS recorded in signoff.csv
+   * - r09_pipe_rebuilt
+     - lpm_pipe
+     - whole sign-off
+     - +51.6
+     - 0
+     - +10.2
+     - 1 track
+     - 0 markers outside the stock classes
+     - 2,597.6
+     - rebuilt from an empty build folder; SIGNOFF PASS, figures equal to the record
+   * - r10_top_signoff_first
+     - lpm_top
+     - whole sign-off
+     - +83.3 (flat +63.7)
+     - 0
+     - +7.2 (flat +5.6)
+     - 13, then 7 tracks
+     - 0 markers outside the stock classes
+     - 3,351.2
+     - structure, crossings and mutants failed and were mended; IR 0.99% halved by a denser M7 grid
