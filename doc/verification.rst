@@ -159,6 +159,13 @@ the table below. The four survivors change nothing that the interface lets the
 ports show, for the reasons below, which come from reading the RTL and are not
 proved.
 
+That count rests on the command's prover replacing a fifth mutant, a
+short-table length bit in ``lpm_short_table.sv`` line 99, as proved equivalent.
+It did so in five runs and then left the same mutant undecided in the five runs
+after them, one of those on the same RTL and bench, so those runs count it a
+survivor and read 25 of 30. The release run read 25, and the top's mutant row
+stays in the pending list.
+
 .. list-table::
    :header-rows: 1
 

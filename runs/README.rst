@@ -120,3 +120,13 @@ break. A figure the record does not give reads "not recorded".
      - 0 markers outside the stock classes
      - 3,351.2
      - structure, crossings and mutants failed and were mended; IR 0.99% halved by a denser M7 grid
+   * - r11_release_signoff
+     - both
+     - make signoff from a clean checkout
+     - +51.6 partition, +100.0 top
+     - 0
+     - +10.2 partition, +4.2 top
+     - 1 track partition, 7 tracks top
+     - 0 markers outside the stock classes
+     - 2,597.6 partition, 3,352.0 top
+     - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants (25 of 30); own checks pass

@@ -1,8 +1,5 @@
 include = "signoff/lpm_top.limits.toml"
 design = "designs/lpm_top.json"
-# Mutant proofs share the machine with the DRC windows in a whole run, and one that the prover settles
-# alone (a short-table length bit, proved equivalent) stayed undecided after a minute there.
-patience = 2
 # In every mode the two clocks come from the chip with their common edges aligned (axi_clk is clk divided
 # by two in functional mode, and both run at 10 ns in the scan modes).
 related_clocks = [["axi_clk", "clk"]]
