@@ -66,6 +66,9 @@ Routing and power
 
 The block routes on M1 to M7. Over its whole outline it leaves a third of the
 M7 tracks free for the chip's packet fabric, which may route there without
-blockage. Supply pins are M7 straps. The block's static drop stays within 3% of the
+blockage. Supply pins are M7 straps, 0.544 um wide, a VDD and a VSS strap 1.0 um
+apart in each gap between the reserved tracks, so one pair every 5.76 um across
+the whole die. The chip's grid above M7 should reach every pair. The block's
+static drop stays within 3% of the
 supply per rail, measured from its M7 pins, split as 2.0% inside a partition
 and 1.0% at the top. The chip's grid above M7 adds its own drop.
