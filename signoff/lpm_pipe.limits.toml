@@ -26,3 +26,8 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: 77.92 x 174.96 um from the 50% starting utilization; the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 13640

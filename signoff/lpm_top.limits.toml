@@ -79,3 +79,9 @@ min = 3.99
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10
+
+# outline at RTL freeze: 383.08 x 200.34 um (1.91:1) from the partitions at 50% starting utilization;
+# the final revision keeps it
+[[goal]]
+figure = "die_area_um2"
+max = 76750
