@@ -29,9 +29,19 @@ signoff-pipe: $(PIPE)/6_final.gds
 signoff-top: $(TOP)/6_final.gds $(VIEW_FILES)
 	signoff run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
 
-signoff: signoff-pipe
-	$(MAKE) signoff-top
-	$(MAKE) checks
+# Every level is signed off and every own check run, even after a failure, so that one run shows all verdicts.
+SIGNOFF_STEPS := signoff-pipe signoff-top checks
+
+signoff:
+	@mkdir -p $(BUILD); passed=0; failed=0; verdicts=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "== $$step"; \
+		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdicts="$$verdicts\npass  $$step"; \
+		else failed=$$((failed + 1)); verdicts="$$verdicts\nFAIL  $$step"; fi; \
+	done; \
+	printf "$$verdicts\n" | tee $(BUILD)/signoff_verdicts.txt; \
+	echo "signoff: $$passed passed, $$failed failed" | tee -a $(BUILD)/signoff_verdicts.txt; \
+	test $$failed -eq 0
 
 # own checks on the final levels: floorplan and scan targets, scan shift, four-state reset, flat timing
 CHECKS := $(BUILD)/checks
@@ -54,7 +64,7 @@ check-floorplan-pipe: $(PIPE)/6_final.gds
 
 check-floorplan-top: $(TOP)/6_final.gds
 	scripts/check_floorplan --level lpm_top --def $(TOP)/6_final.def --chains $(TOP)/scan_chains.txt \
-		--lef $(VIEWS)/lpm_pipe.lef --pending signoff/pending
+		--partition-chains $(PIPE)/scan_chains.txt --lef $(VIEWS)/lpm_pipe.lef --pending signoff/pending
 
 check-scan-pipe: $(PIPE)/6_final.gds
 	scripts/scan_shift --top lpm_pipe --netlist $(PIPE)/6_final.v --simulator "$(SIMULATE)" --build $(CHECKS)/scan_pipe
