@@ -36,10 +36,10 @@ Clocks and resets
    * - ``scan_en``
      - in
      - scan shift enable
-   * - ``scan_in[27:0]``
+   * - ``scan_in[31:0]``
      - in
-     - scan chain inputs (24 for the pipes, 4 for the top)
-   * - ``scan_out[27:0]``
+     - scan chain inputs (0 to 23 through the pipes, six each; 24 to 30 the top's ``clk`` flip-flops; 31 its ``axi_clk`` flip-flops)
+   * - ``scan_out[31:0]``
      - out
      - scan chain outputs
 

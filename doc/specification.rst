@@ -215,11 +215,14 @@ clock during reset, so that gated registers such as the short table are
 cleared. In the test modes ``test_mode`` bypasses the synchronizers.
 
 Scan is full. Chains are stitched by location after a first global placement,
-each in one clock domain and at most about 600 flops long. A partition has six
-chains on ``scan_in[5:0]`` and ``scan_out[5:0]``, and the top has three on
-``clk`` and one on ``axi_clk``, so the top's ``scan_in[27:0]`` and
-``scan_out[27:0]`` serve 28 chains. The pins are sized for the final revision,
-which keeps them. Shift runs at 100 MHz.
+each in one clock domain. A partition has six chains on ``scan_in[5:0]`` and
+``scan_out[5:0]``, and the top has seven on ``clk`` and one on ``axi_clk``, so
+the top's ``scan_in[31:0]`` and ``scan_out[31:0]`` serve 32 chains: 24 through
+the partitions and 8 of the top's own. The longest chain sets the tester's
+shift time, so no chain of either level or revision may hold more than 850
+flip-flops, and no chain of the top's own may be longer than the partition's
+longest. The pins are fixed from here on, and the final revision keeps them.
+Shift runs at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -338,10 +341,14 @@ The block therefore holds about 61,600 cells as synthesized, against the
 104,000 first estimated. The partition's flip-flops are above the plan's
 figure mostly because every write slot moves down the pipe with its row data
 (about 1,300 flip-flops of notice and slot registers), and the top's because
-each of the four bus stages holds a whole slot and a read-back word. With the
-scan pins fixed at 28, the chains are longer than the plan's 600 flip-flops:
-about 720 in a partition and 1,500 in each of the top's three ``clk`` chains.
-Shift at 100 MHz then takes 15 us per pattern at the top.
+each of the four bus stages holds a whole slot and a read-back word. With 28
+scan pins the first full pass had chains of about 720 flip-flops in a
+partition and 1,500 in each of the top's three ``clk`` chains, so that shift at
+100 MHz took 15 us per pattern. The chains are therefore set from these counts:
+the top's ``clk`` flip-flops are spread over seven chains of about 640, below
+the partition's 721, and the tester's shift time per pattern falls to about
+7.2 us, set by the partition's chains. The final revision's group table adds
+about 70 flip-flops to each partition chain.
 
 The partition's height is set by its tallest macro column, the middle one:
 42.0 + 21.6 + 21.6 + 84.0 = 169.2 um, plus the keep-outs at its ends. Its

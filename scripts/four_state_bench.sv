@@ -17,8 +17,8 @@ module four_state_bench;
   logic         axi_rst_n = 1'b0;
   logic         test_mode = 1'b0;
   logic         scan_en = 1'b0;
-  logic [27:0]  scan_in = '0;
-  logic [27:0]  scan_out;
+  logic [31:0]  scan_in = '0;
+  logic [31:0]  scan_out;
 
   logic         c0_req_valid = 1'b1;
   logic         c0_req_ready;

@@ -20,7 +20,7 @@ module lpm_tb;
   logic              axi_rst_n;
   logic              test_mode;
   logic              scan_en;
-  logic [27:0]       scan_in;
+  logic [31:0]       scan_in;
   logic [3:0]        req_valid;
   logic [3:0][7:0]   req_tenant;
   logic [3:0]        req_family;
@@ -38,7 +38,7 @@ module lpm_tb;
   logic              s_axi_rready;
 
   // outputs, copied into the bus once they have settled
-  wire  [27:0]       scan_out;
+  wire  [31:0]       scan_out;
   wire  [3:0]        req_ready;
   wire  [3:0]        rsp_valid;
   wire  [3:0][7:0]   rsp_tag;

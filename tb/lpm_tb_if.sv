@@ -13,8 +13,8 @@ interface lpm_tb_if (
   logic              axi_rst_n;
   logic              test_mode;
   logic              scan_en;
-  logic [27:0]       scan_in;
-  logic [27:0]       scan_out;
+  logic [31:0]       scan_in;
+  logic [31:0]       scan_out;
 
   logic [3:0]        req_valid;
   logic [3:0]        req_ready;

@@ -71,10 +71,10 @@ set_input_delay {*}$axi_outside -max 1000 [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
 # test
-# Scan carries no data in this mode. Chain 27 runs on axi_clk, so its ports count against that clock.
+# Scan carries no data in this mode. Chain 31 runs on axi_clk, so its ports count against that clock.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
@@ -83,7 +83,7 @@ set_input_delay {*}$core_outside -max 450 $core_control_in
 set_input_delay {*}$core_outside -min 0 $core_control_in
 set_output_delay {*}$core_outside -max 450 [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[27]}]
-set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[27]}]
-set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[27]}]
-set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[27]}]
+set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[31]}]
+set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[31]}]
+set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[31]}]
+set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[31]}]

@@ -40,17 +40,17 @@ set core_outside [at_mean_arrival clk]
 set axi_outside [at_mean_arrival axi_clk]
 
 # every port, 3.0 ns outside
-# The AXI4-Lite ports, axi_rst_n and chain 27 count against axi_clk, the rest against clk.
+# The AXI4-Lite ports, axi_rst_n and chain 31 count against axi_clk, the rest against clk.
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < 27} {incr chain} {
+for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_in [get_ports [concat {c*_req_* rst_n test_mode scan_en} $core_scan_in] -filter "direction == input"]
 set core_out [get_ports [concat {c*_req_ready c*_rsp_*} $core_scan_out]]
-set axi_in [get_ports {s_axi_* axi_rst_n scan_in[27]} -filter "direction == input"]
-set axi_out [get_ports {s_axi_* scan_out[27]} -filter "direction == output"]
+set axi_in [get_ports {s_axi_* axi_rst_n scan_in[31]} -filter "direction == input"]
+set axi_out [get_ports {s_axi_* scan_out[31]} -filter "direction == output"]
 set_input_delay {*}$core_outside -max 3000 $core_in
 set_input_delay {*}$core_outside -min 0 $core_in
 set_output_delay {*}$core_outside -max 3000 $core_out

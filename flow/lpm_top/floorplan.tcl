@@ -144,7 +144,7 @@ foreach port [$block getBTerms] {
     lappend west $name
   }
 }
-set west [concat [lsort -dictionary $west] axi_clk axi_rst_n rst_n test_mode scan_en [scan_pins 28]]
+set west [concat [lsort -dictionary $west] axi_clk axi_rst_n rst_n test_mode scan_en [scan_pins 32]]
 set west_pitch [expr {floor(($core_height - 20.0) / [llength $west] / 0.048) * 0.048}]
 set y [expr {$die_height - 10.0}]
 foreach name $west {

@@ -10,11 +10,11 @@ module lpm_top (
   input  logic         axi_rst_n,
   input  logic         test_mode,
   input  logic         scan_en,
-  // The last four chains are the top's own and are stitched after placement.
+  // The last eight chains are the top's own and are stitched after placement.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [27:0]  scan_in,
+  input  logic [31:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [27:0]  scan_out,
+  output logic [31:0]  scan_out,
 
   // cluster 0
   input  logic         c0_req_valid,
@@ -269,7 +269,7 @@ module lpm_top (
     .rbk_data       (pipe_rbk_data[3])
   );
 
-  assign scan_out[27:24] = 4'd0;
+  assign scan_out[31:24] = 8'd0;
 
   // request activity for the read pipe choice
   // The valids are registered next to the cluster ports, so that no port
