@@ -16,9 +16,12 @@ DRAW := QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 STREAM := klayout -zz
 TOOL_VERSIONS := $(shell gatesyn --version; laypnr -version; openroad -version; eqcheck --version)
 
-PIPE_RTL := rtl/lib/lpm_pkg.sv $(filter-out rtl/lib/lpm_pkg.sv,$(sort $(wildcard rtl/lib/*.sv))) \
-	$(sort $(wildcard rtl/pipe/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/pipe/*.sv)))
-TOP_RTL := $(PIPE_RTL) $(sort $(wildcard rtl/top/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/top/*.sv)))
+# RTL_DIR is the final revision's patched copy when BASE_BUILD names the base's build
+RTL_DIR ?= rtl
+PIPE_RTL := $(RTL_DIR)/lib/lpm_pkg.sv $(filter-out $(RTL_DIR)/lib/lpm_pkg.sv,$(sort $(wildcard $(RTL_DIR)/lib/*.sv))) \
+	$(sort $(wildcard $(RTL_DIR)/pipe/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/pipe/*.sv)))
+TOP_RTL := $(PIPE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*_pkg.sv)) \
+	$(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/top/*.sv)))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
 FLOW_COMMON := flow/lib.tcl
 PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
@@ -103,6 +106,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	grep -E 'FLOW-04[0-2]' $(BUILD)/$*/logs/1_synth.log
 	cat $(BUILD)/$*/reports/1_synth.counts.rpt
 
+ifndef BASE_BUILD
 # floorplan; the partition's width follows from the standard-cell area of its first synthesis
 $(PIPE)/2_1_floorplan.inputs: FORCE $(PIPE)/1_synth.v
 	$(call inputs,$(PIPE)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_pipe/floorplan.tcl constraints/lpm_pipe/func.sdc,)
@@ -112,6 +116,18 @@ $(TOP)/2_1_floorplan.inputs: FORCE $(TOP)/1_synth.v $(VIEW_FILES)
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
 	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
+else
+# final revision: the new netlist in the base's floorplan, with the base's taps and power grid
+FINAL_FLOORPLAN := flow/final/netlist.tcl flow/final/floorplan.tcl
+
+$(BUILD)/%/2_1_floorplan.inputs: FORCE $(BUILD)/%/1_synth.v $(BASE_BUILD)/%/2_1_floorplan.def
+	$(call inputs,$(BUILD)/$*/1_synth.v $(BASE_BUILD)/$*/2_1_floorplan.def $(FLOW_COMMON) $(FINAL_FLOORPLAN) \
+		constraints/$*/func.sdc $(call level_views,$*),)
+
+$(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
+	$(call layout,$*,flow/final/netlist.tcl,2_0_netlist,LEVEL=$* BASE_RESULTS=$(abspath $(BASE_BUILD))/$* $(call level_env,$*))
+	$(call layout,$*,flow/final/floorplan.tcl,2_1_floorplan,LEVEL=$* BASE_RESULTS=$(abspath $(BASE_BUILD))/$* $(call level_env,$*))
+endif
 
 # scan flip-flops
 $(BUILD)/%/2_2_scan.inputs: FORCE $(BUILD)/%/2_1_floorplan.odb
