@@ -56,6 +56,28 @@ set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
 
+# test controls as the timer holds them, at the top's port and at the loads inside each partition
+foreach port $::env(FLAT_CONTROLS) {
+  set pin [sta::find_pin $port]
+  if {$pin eq "NULL" || $pin eq ""} {
+    continue
+  }
+  puts $report "control $port top [sta::pin_sim_logic_value $pin]"
+  foreach name $partitions {
+    set net [get_nets -quiet $name/$port]
+    if {![llength $net]} {
+      continue
+    }
+    set values {}
+    foreach load [get_pins -quiet -of_objects $net -filter "is_hierarchical == 0"] {
+      lappend values [sta::pin_sim_logic_value $load]
+    }
+    if {[llength $values]} {
+      puts $report "control $port $name [join [lsort -unique $values] /]"
+    }
+  }
+}
+
 # on-chip variation
 # The top's constraints derate only the SRAM types that the top places itself, so every SRAM gets its
 # 10% here, as the partition's constraints give it. The 5% on cells and wires is set again, so that it
