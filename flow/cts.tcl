@@ -48,6 +48,40 @@ foreach {early late} $balanced_clocks {
   }
   puts [format "cts: %d %s at the root of %s, which now arrives %.1f ps before %s" $count $delay_buffer $early $gap $late]
 }
+# A partition's registers lie behind its clock pin by the insertion delay that its slow view gives. The
+# builder balances the partition pins only within its skew target, which left one partition's registers 18 ps
+# and two others 10 ps ahead of the top's at the slow corner, so each pin gets delay buffers until its
+# registers' middle arrival is within half a buffer of the top's mean. The first buffer's step is the
+# level's partition_step, since it can only be measured once inserted.
+proc partition_gap {pin view} {
+  set arrival [clock_arrival $pin clk slow]
+  lassign [view_insertion $view [get_property [get_pins $pin] slew_max_rise]] early late
+  return [expr {[mean_clock_arrival clk slow] - $arrival - ($early + $late) / 2}]
+}
+
+if {[info exists ::env(PARTITION_VIEWS)]} {
+  set view $::env(PARTITION_VIEWS)/lpm_pipe_slow.lib
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "lpm_pipe"} {
+      continue
+    }
+    set name [$inst getName]
+    set count 0
+    set gap [partition_gap $name/clk $view]
+    set step $partition_step
+    while {$gap > $step / 2 && $count < 4} {
+      insert_buffer -load_pins [get_pins $name/clk] -buffer_cell $delay_buffer \
+        -buffer_name ${name}_clock_delay_$count -net_name ${name}_clock_delay_$count
+      incr count
+      estimate_parasitics -placement
+      set before $gap
+      set gap [partition_gap $name/clk $view]
+      set step [expr {$before - $gap}]
+    }
+    puts [format "cts: %d %s at the clock pin of %s, whose registers now arrive %.1f ps before the top's" \
+      $count $delay_buffer $name $gap]
+  }
+}
 report_clock_latency -digits 1 > $::env(REPORTS)/4_cts.latency_before_repair.rpt
 
 # repair at both corners

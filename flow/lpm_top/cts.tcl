@@ -9,6 +9,8 @@ set max_skew 20
 # own insertion delay; the chip aligns the two at the pins, so axi_clk is delayed to match.
 set balanced_clocks {axi_clk clk}
 set delay_buffer BUFx4_ASAP7_75t_SL
+# One such buffer at a partition's clock pin moved its registers by 20 to 23 ps at the slow corner.
+set partition_step 20.0
 set setup_margin 20
 # Hold is repaired to zero; a margin at or above zero would also pad every endpoint that meets it narrowly,
 # which the routed database's own round judges on extracted wires instead.

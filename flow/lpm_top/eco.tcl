@@ -1,5 +1,7 @@
 # lpm_top ECO: M1 to M7
 set signal_layers M2-M7
 set setup_margin 0
-set hold_margin 2
+# The sign-off extraction reads the AXI ports' hold paths at FF about 2 ps worse than the flow's own, and
+# those paths end 27 ps behind the mean on the write-data clock gate, so the round keeps 5 ps in hand.
+set hold_margin 5
 source $::env(FLOW_DIR)/eco.tcl
