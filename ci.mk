@@ -18,7 +18,7 @@ ci:
 
 # reference model and its vectors
 ci-model:
-	$(MAKE) -C model test check-vectors
+	$(MAKE) -C model test check-vectors check-vectors-final
 
 # the own checks fail on their planted faults
 ci-checks:

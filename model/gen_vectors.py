@@ -42,10 +42,12 @@ def v6_route(text):
 
 
 class Vectors:
-    def __init__(self, seed):
-        self.model = lpm.LpmModel()
+    RECORD_BITS = 160
+
+    def __init__(self, seed, model=None, header=HEADER):
+        self.model = lpm.LpmModel() if model is None else model
         self.rng = random.Random(seed)
-        self.lines = [HEADER.format(seed=seed)]
+        self.lines = [header.format(seed=seed)]
         self.records = 0
         self.pending = False
         self.rows = 0
@@ -55,8 +57,8 @@ class Vectors:
         self.lines.append("// " + text)
 
     def record(self, value):
-        assert 0 <= value < (1 << 160)
-        self.lines.append(f"{value:040x}")
+        assert 0 <= value < (1 << self.RECORD_BITS)
+        self.lines.append(f"{value:0{self.RECORD_BITS // 4}x}")
         self.records += 1
         assert self.records <= MAX_RECORDS
 
@@ -125,14 +127,14 @@ class Vectors:
         self.next_pipe = (self.next_pipe + 1) % 4
         return pipe
 
-    def lookup(self, tenant, family, address, expect=None, pipe=None):
+    def lookup(self, tenant, family, address, expect=None, pipe=None, flow_hash=0):
         self.wait()
-        level, hop = self.model.lookup(tenant, family, address)
+        level, hop = self.model.lookup(tenant, family, address, flow_hash)
         if expect is not None:
             assert (level, hop) == expect, (tenant, family, hex(address), (level, hop), expect)
         pipe = self.pipe() if pipe is None else pipe
-        value = ((RECORD_LOOKUP << 156) | (pipe << 154) | (tenant << 146) | (family << 145)
-                 | (level << 142) | (hop << 128) | address)
+        value = ((flow_hash << 160) | (RECORD_LOOKUP << 156) | (pipe << 154) | (tenant << 146)
+                 | (family << 145) | (level << 142) | (hop << 128) | address)
         self.record(value)
 
     def look4(self, text, tenant, expect=None, upper=0):
@@ -697,24 +699,28 @@ def generate(seed=SEED, target=TARGET_RECORDS):
 
 # reading back
 
-def read_records(lines):
+def read_records(lines, digits=40):
     records = []
     for line in lines:
         line = line.strip()
         if not line or line.startswith("//"):
             continue
-        if len(line) != 40:
+        if len(line) != digits:
             raise ValueError(f"record of {len(line)} digits: {line}")
         records.append(int(line, 16))
     return records
 
 
-def replay(lines):
+def replay(lines, model=None, digits=40):
     """Run the records through a fresh model; return the list of mismatches."""
-    model = lpm.LpmModel()
+    model = lpm.LpmModel() if model is None else model
     mismatches = []
-    for index, value in enumerate(read_records(lines)):
+    for index, value in enumerate(read_records(lines, digits)):
+        flow_hash = value >> 160
+        value &= (1 << 160) - 1
         kind = value >> 156
+        if flow_hash and kind != RECORD_LOOKUP:
+            mismatches.append((index, "hash", kind))
         if kind == RECORD_END:
             return mismatches
         if kind == RECORD_COMMAND:
@@ -727,7 +733,7 @@ def replay(lines):
             tenant = (value >> 146) & 0xFF
             family = (value >> 145) & 1
             expect = ((value >> 142) & 0x7, (value >> 128) & 0x3FFF)
-            result = model.lookup(tenant, family, value & ((1 << 128) - 1))
+            result = model.lookup(tenant, family, value & ((1 << 128) - 1), flow_hash)
             if result != expect:
                 mismatches.append((index, "lookup", result, expect))
         elif kind == RECORD_ERROR:

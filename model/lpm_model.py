@@ -6,10 +6,15 @@ SHORT_ENTRIES = 32
 CHUNKS = 16
 WAYS = 3
 BUFFER_ROWS = 128
+GROUPS = 16
+MAX_GROUP_SIZE = 16
+NEXT_HOPS = 1 << 14
 
 OP_ROUTE_ADD = 1
 OP_ROUTE_DELETE = 2
 OP_TENANT_SET = 3
+OP_GROUP_SET = 4
+OP_GROUP_ROUTE_ADD = 5
 TWO_WORD_OPCODES = (OP_ROUTE_DELETE, OP_TENANT_SET)
 
 CAUSE_OPCODE = 1
@@ -19,6 +24,7 @@ CAUSE_NO_CHUNK24 = 4
 CAUSE_NO_CHUNK32 = 5
 CAUSE_SHORT_FULL = 6
 CAUSE_NOT_FOUND = 7
+CAUSE_GROUP_RANGE = 8
 
 LEVEL_MISS = 0
 LEVEL_DEFAULT = 1
@@ -38,6 +44,17 @@ SLVERR = 2
 
 class CoverError(ValueError):
     """A delete names a cover that is not the true one."""
+
+
+@dataclass(frozen=True)
+class Group:
+    """A route value that names a next-hop group in place of a next hop."""
+    number: int
+
+
+def member_select(flow_hash, size):
+    """Interim hash-to-member mapping, until the hash definition is approved."""
+    return (flow_hash * size) >> 16
 
 
 def prefix_mask(length):
@@ -70,6 +87,7 @@ def bucket_of(family, tenant, key):
 # command words
 
 def route_add_word(tenant, family, length, key, next_hop):
+    assert 0 <= next_hop < NEXT_HOPS and 0 <= length < 64
     return ((OP_ROUTE_ADD << 61) | (tenant << 53) | (family << 52)
             | (length << 46) | (next_hop << 32) | (key & 0xFFFFFFFF))
 
@@ -79,9 +97,24 @@ def route_delete_words(tenant, family, length, key, cover=None, spare_hop=0):
              | (length << 46) | (spare_hop << 32) | (key & 0xFFFFFFFF))
     word1 = 0
     if cover is not None:
-        cover_length, cover_hop = cover
-        word1 = (1 << 63) | (cover_length << 57) | (cover_hop << 43)
+        cover_length, cover_value = cover
+        word1 = (1 << 63) | (cover_length << 57)
+        if isinstance(cover_value, Group):
+            word1 |= (cover_value.number << 43) | (1 << 42)
+        else:
+            word1 |= cover_value << 43
     return word0, word1
+
+
+def group_set_word(group, base, size):
+    assert 0 <= group < GROUPS and 0 <= base < NEXT_HOPS and 0 <= size < 32
+    return (OP_GROUP_SET << 61) | (group << 32) | (size << 16) | base
+
+
+def group_route_add_word(tenant, family, length, key, group):
+    assert 0 <= group < GROUPS and 0 <= length < 64
+    return ((OP_GROUP_ROUTE_ADD << 61) | (tenant << 53) | (family << 52)
+            | (length << 46) | (group << 32) | (key & 0xFFFFFFFF))
 
 
 def tenant_set_words(tenant, root=None, ipv4_default=None, ipv6_default=None):
@@ -126,8 +159,13 @@ class Route:
 
 
 class LpmModel:
-    def __init__(self, short_entries=SHORT_ENTRIES):
+    def __init__(self, short_entries=SHORT_ENTRIES, ecmp=False):
         self.short_entries = short_entries
+        self.ecmp = ecmp
+
+        # A core reset empties the groups but keeps their bases, which an
+        # empty group never reads.
+        self.group_base = [0] * GROUPS
         self.core_reset()
 
     def core_reset(self):
@@ -141,6 +179,7 @@ class LpmModel:
         self.free24 = list(range(CHUNKS))
         self.free32 = list(range(CHUNKS))
         self.short = [None] * self.short_entries
+        self.group_size = [0] * GROUPS
 
         # command buffer and error register
         self.next_row = 0
@@ -211,9 +250,14 @@ class LpmModel:
     def execute(self, words):
         word0 = words[0]
         opcode = word0 >> 61
+        route_opcodes = (OP_ROUTE_ADD, OP_ROUTE_DELETE)
+        if self.ecmp:
+            route_opcodes += (OP_GROUP_ROUTE_ADD,)
         if opcode == OP_TENANT_SET:
             return self.tenant_set(word0, words[1])
-        if opcode not in (OP_ROUTE_ADD, OP_ROUTE_DELETE):
+        if opcode == OP_GROUP_SET and self.ecmp:
+            return self.group_set(word0)
+        if opcode not in route_opcodes:
             return CAUSE_OPCODE
 
         tenant = (word0 >> 53) & 0xFF
@@ -225,6 +269,8 @@ class LpmModel:
         route = Route(tenant, family, length, word0 & prefix_mask(length))
         if opcode == OP_ROUTE_ADD:
             return self.route_add(route, next_hop)
+        if opcode == OP_GROUP_ROUTE_ADD:
+            return self.route_add(route, Group((word0 >> 32) & 0xF))
         return self.route_delete(route, words[1])
 
     def tenant_set(self, word0, word1):
@@ -237,9 +283,19 @@ class LpmModel:
             ipv6_hop=(word1 >> 34) & 0x3FFF)
         return 0
 
-    def route_add(self, route, next_hop):
+    def group_set(self, word0):
+        group = (word0 >> 32) & 0xF
+        size = (word0 >> 16) & 0x1F
+        base = word0 & 0x3FFF
+        if size > MAX_GROUP_SIZE or base + size > NEXT_HOPS:
+            return CAUSE_GROUP_RANGE
+        self.group_base[group] = base
+        self.group_size[group] = size
+        return 0
+
+    def route_add(self, route, value):
         if route in self.routes:
-            self.routes[route] = next_hop
+            self.routes[route] = value
             return 0
 
         # resources, all checked before any change
@@ -257,7 +313,7 @@ class LpmModel:
             if need32 and not self.free32:
                 return CAUSE_NO_CHUNK32
 
-        self.routes[route] = next_hop
+        self.routes[route] = value
         if route.length < 16:
             self.short[self.short.index(None)] = route
             return 0
@@ -324,13 +380,17 @@ class LpmModel:
     def check_cover(self, route, word1):
         cover_valid = bool(word1 >> 63)
         cover_length = (word1 >> 57) & 0x3F
-        cover_hop = (word1 >> 43) & 0x3FFF
+        cover_value = (word1 >> 43) & 0x3FFF
+        if self.ecmp and (word1 >> 42) & 1:
+            if cover_value >= GROUPS:
+                raise CoverError(f"delete of {route} names a group cover with bits 56:47 set")
+            cover_value = Group(cover_value)
         cover = self.true_cover(route)
         if route.length <= 16:
             return
         if cover is not None and cover.length >= 16:
             if not (cover_valid and cover_length == cover.length
-                    and cover_hop == self.routes[cover]):
+                    and cover_value == self.routes[cover]):
                 raise CoverError(f"delete of {route} must name /{cover.length} -> {self.routes[cover]}")
         elif cover_valid and cover_length >= 16:
             raise CoverError(f"delete of {route} names a cover of {cover_length} that does not exist")
@@ -372,8 +432,8 @@ class LpmModel:
 
     # lookup
 
-    def lookup(self, tenant, family, address):
-        """Return (rsp_level, rsp_nexthop) for one request."""
+    def longest_match(self, tenant, family, address):
+        """The route that answers a request, or None."""
         row = self.tenants.get(tenant, TenantRow())
         if family == 0:
             key = address & 0xFFFFFFFF
@@ -388,9 +448,22 @@ class LpmModel:
                 if (route.tenant == tenant and route.family == family and route.covers(key)
                         and (best is None or route.length > best.length)):
                     best = route
-        if best is not None:
-            return level_of(best.length), self.routes[best]
+        return best
 
+    def lookup(self, tenant, family, address, flow_hash=0):
+        """Return (rsp_level, rsp_nexthop) for one request."""
+        best = self.longest_match(tenant, family, address)
+        if best is not None:
+            value = self.routes[best]
+            if not isinstance(value, Group):
+                return level_of(best.length), value
+            size = self.group_size[value.number]
+            if size == 0:
+                return LEVEL_MISS, 0
+            member = member_select(flow_hash, size)
+            return level_of(best.length), self.group_base[value.number] + member
+
+        row = self.tenants.get(tenant, TenantRow())
         if family == 0 and row.ipv4_valid:
             return LEVEL_DEFAULT, row.ipv4_hop
         if family == 1 and row.ipv6_valid:

@@ -1,13 +1,15 @@
 """Reference model against worked examples."""
 
+import collections
 import ipaddress
 import pathlib
 
 import pytest
 
 import gen_vectors
+import gen_vectors_final
 import lpm_model as lpm
-from gen_vectors import ipv4, ipv6
+from gen_vectors import error_value, ipv4, ipv6
 
 ROOT = ipv6("2001:db8::") >> 96
 
@@ -30,12 +32,12 @@ def delete4(model, text, tenant=3, cover=None):
     return model.push(list(words))
 
 
-def look4(model, text, tenant=3):
-    return model.lookup(tenant, 0, ipv4(text))
+def look4(model, text, tenant=3, flow_hash=0):
+    return model.lookup(tenant, 0, ipv4(text), flow_hash)
 
 
-def look6(model, text, tenant=7):
-    return model.lookup(tenant, 1, ipv6(text))
+def look6(model, text, tenant=7, flow_hash=0):
+    return model.lookup(tenant, 1, ipv6(text), flow_hash)
 
 
 def used(model):
@@ -335,3 +337,419 @@ def test_fully_shadowed_route_is_not_found(model):
     assert look4(model, "10.1.3.1") == (lpm.LEVEL_24, 0xA)
     assert delete4(model, "10.1.0.0/20", cover=None) == 0
     assert look4(model, "10.1.3.1") == (lpm.LEVEL_MISS, 0)
+
+
+# final revision
+
+HASHES = 1 << 16
+
+
+@pytest.fixture
+def ecmp():
+    fresh = lpm.LpmModel(ecmp=True)
+    yield fresh
+    fresh.check_structure()
+
+
+def group_set(model, group, base, size):
+    return model.push([lpm.group_set_word(group, base, size)])
+
+
+def group4(model, text, group, tenant=3):
+    network = ipaddress.IPv4Network(text)
+    word = lpm.group_route_add_word(tenant, 0, network.prefixlen, int(network.network_address), group)
+    return model.push([word])
+
+
+def group6(model, text, group, tenant=7):
+    _, key, length = gen_vectors.v6_route(text)
+    return model.push([lpm.group_route_add_word(tenant, 1, length, key, group)])
+
+
+def next_hops(model, text, tenant=3):
+    """Next hop of every flow hash, in hash order."""
+    address = ipv4(text)
+    return [model.lookup(tenant, 0, address, flow_hash)[1] for flow_hash in range(HASHES)]
+
+
+@pytest.mark.parametrize("flow_hash, product, member", [
+    (0x0000, 0x00000, 0),
+    (0x5555, 0x0FFFF, 0),
+    (0x5556, 0x10002, 1),
+    (0xAAAA, 0x1FFFE, 1),
+    (0xAAAB, 0x20001, 2),
+    (0xFFFF, 0x2FFFD, 2),
+])
+def test_interface_example_member_table(flow_hash, product, member):
+    assert flow_hash * 3 == product
+    assert lpm.member_select(flow_hash, 3) == member
+
+
+def test_interface_example_ranges():
+    members = [lpm.member_select(flow_hash, 3) for flow_hash in range(HASHES)]
+    assert collections.Counter(members) == {0: 21846, 1: 21845, 2: 21845}
+    assert members.index(1) == 0x5556 and members.index(2) == 0xAAAB
+
+
+def test_interface_example_commands(ecmp):
+    assert lpm.group_set_word(5, 1000, 3) == 0x8000_0005_0003_03E8
+    assert lpm.group_route_add_word(7, 0, 24, ipv4("10.1.2.0"), 5) == 0xA0E6_0005_0A01_0200
+    assert lpm.group_set_word(5, 0, 0) == 0x8000_0005_0000_0000
+    assert ecmp.push([0x8000_0005_0003_03E8]) == 0
+    assert ecmp.push([0xA0E6_0005_0A01_0200]) == 0
+    assert look4(ecmp, "10.1.2.9", 7, 0x5556) == (lpm.LEVEL_24, 1001)
+    assert look4(ecmp, "10.1.2.9", 7, 0xFFFF) == (lpm.LEVEL_24, 1002)
+    assert ecmp.push([0x8000_0005_0000_0000]) == 0
+    assert look4(ecmp, "10.1.2.9", 7, 0x5556) == (lpm.LEVEL_MISS, 0)
+    assert look4(ecmp, "10.1.2.9", 7, 0xFFFF) == (lpm.LEVEL_MISS, 0)
+
+
+def test_interface_example_range_limit(ecmp):
+    assert group4(ecmp, "10.1.2.0/24", 15) == 0
+    assert lpm.group_set_word(15, 16380, 4) == 0x8000_000F_0004_3FFC
+    assert ecmp.push([0x8000_000F_0004_3FFC]) == 0
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xC000) == (lpm.LEVEL_24, 16383)
+    row = ecmp.next_row
+    assert ecmp.push([0x8000_000F_0005_3FFC]) == lpm.CAUSE_GROUP_RANGE
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xC000) == (lpm.LEVEL_24, 16383)
+    assert ecmp.error_register == error_value(1, row, lpm.CAUSE_GROUP_RANGE)
+    assert ecmp.error_register >> 24 == 0b1000
+
+
+@pytest.mark.parametrize("size", range(lpm.MAX_GROUP_SIZE + 1))
+def test_every_group_size(ecmp, size):
+    base = 1000 + 37 * size
+    assert group4(ecmp, "10.1.2.0/24", 6) == 0
+    assert group_set(ecmp, 6, base, size) == 0
+    for flow_hash in (0x0000, 0x0001, 0x1000, 0x7FFF, 0x8000, 0xC000, 0xFFFE, 0xFFFF):
+        if size == 0:
+            assert look4(ecmp, "10.1.2.9", flow_hash=flow_hash) == (lpm.LEVEL_MISS, 0)
+        else:
+            member = (flow_hash * size) >> 16
+            assert member < size
+            assert look4(ecmp, "10.1.2.9", flow_hash=flow_hash) == (lpm.LEVEL_24, base + member)
+
+
+@pytest.mark.parametrize("size", [17, 18, 24, 31])
+def test_group_size_above_16_refused(ecmp, size):
+    assert group_set(ecmp, 6, 500, 4) == 0
+    assert group4(ecmp, "10.1.2.0/24", 6) == 0
+    row = ecmp.next_row
+    assert group_set(ecmp, 6, 500, size) == lpm.CAUSE_GROUP_RANGE
+    assert group_set(ecmp, 6, 0, size) == lpm.CAUSE_GROUP_RANGE
+    assert (ecmp.group_base[6], ecmp.group_size[6]) == (500, 4)
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 503)
+    assert ecmp.error_register == error_value(2, row, lpm.CAUSE_GROUP_RANGE)
+
+
+@pytest.mark.parametrize("size", range(1, lpm.MAX_GROUP_SIZE + 1))
+def test_member_spread_over_every_hash(ecmp, size):
+    base = 2000
+    group_set(ecmp, 9, base, size)
+    group4(ecmp, "10.1.2.0/24", 9)
+    hops = next_hops(ecmp, "10.1.2.9")
+    counts = collections.Counter(hops)
+    assert set(counts) == set(range(base, base + size))
+    assert max(counts.values()) - min(counts.values()) <= 1
+    assert hops == sorted(hops), "each member takes one contiguous range of hashes"
+    if size == 16:
+        assert hops == [base + (flow_hash >> 12) for flow_hash in range(HASHES)]
+    if size == 1:
+        assert counts == {base: HASHES}
+
+
+@pytest.mark.parametrize("base, size, accepted", [
+    (16380, 4, True),
+    (16380, 5, False),
+    (16383, 1, True),
+    (16383, 2, False),
+    (16383, 0, True),
+    (16368, 16, True),
+    (16369, 16, False),
+    (16367, 17, False),
+    (0, 16, True),
+])
+def test_base_near_16383(ecmp, base, size, accepted):
+    assert group_set(ecmp, 3, 10, 2) == 0
+    assert group4(ecmp, "10.1.2.0/24", 3) == 0
+    row = ecmp.next_row
+    cause = group_set(ecmp, 3, base, size)
+    if not accepted:
+        assert cause == lpm.CAUSE_GROUP_RANGE
+        assert ecmp.error_register == error_value(1, row, lpm.CAUSE_GROUP_RANGE)
+        assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 11)
+        return
+    assert cause == 0
+    assert ecmp.error_register == 0
+    if size == 0:
+        assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_MISS, 0)
+        return
+    hops = set(next_hops(ecmp, "10.1.2.9"))
+    assert hops == set(range(base, base + size))
+    assert max(hops) <= 16383
+
+
+def test_group_rewrite_takes_base_and_size_together(ecmp):
+    group4(ecmp, "10.1.2.0/24", 4)
+    group4(ecmp, "10.1.0.0/16", 4)
+    for base, size in ((100, 2), (16380, 4), (0, 16), (200, 5), (0, 0), (300, 1), (16368, 16)):
+        assert group_set(ecmp, 4, base, size) == 0
+        for address, level in (("10.1.2.9", lpm.LEVEL_24), ("10.1.7.1", lpm.LEVEL_16)):
+            for flow_hash in (0x0000, 0x3333, 0xFFFF):
+                expect = (level, base + lpm.member_select(flow_hash, size)) if size else (lpm.LEVEL_MISS, 0)
+                assert look4(ecmp, address, flow_hash=flow_hash) == expect
+    group_set(ecmp, 5, 7000, 7)
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 16383)
+
+
+@pytest.mark.parametrize("prefix, address, level", [
+    ("10.0.0.0/8", "10.7.7.7", lpm.LEVEL_SHORT),
+    ("10.1.0.0/16", "10.1.200.7", lpm.LEVEL_16),
+    ("10.1.7.0/24", "10.1.7.200", lpm.LEVEL_24),
+    ("10.1.7.7/32", "10.1.7.7", lpm.LEVEL_32),
+])
+def test_route_rewrites_between_next_hop_and_group(ecmp, prefix, address, level):
+    add4(ecmp, "10.1.7.0/25", 0x1)
+    add4(ecmp, "10.1.0.0/20", 0x2)
+    group_set(ecmp, 1, 0x100, 3)
+    group_set(ecmp, 2, 0x200, 16)
+    assert add4(ecmp, prefix, 0x10) == 0
+    state = (used(ecmp), ecmp.short_free)
+    for value, flow_hash, expect in ((lpm.Group(1), 0xFFFF, 0x102), (lpm.Group(2), 0xFFFF, 0x20F),
+                                     (lpm.Group(2), 0x1FFF, 0x201), (0x20, 0xFFFF, 0x20),
+                                     (lpm.Group(1), 0x0000, 0x100)):
+        if isinstance(value, lpm.Group):
+            assert group4(ecmp, prefix, value.number) == 0
+        else:
+            assert add4(ecmp, prefix, value) == 0
+        assert (used(ecmp), ecmp.short_free) == state
+        assert look4(ecmp, address, flow_hash=flow_hash) == (level, expect)
+
+
+@pytest.mark.parametrize("prefix, address, level, family", [
+    ("10.0.0.0/8", "10.7.7.7", lpm.LEVEL_SHORT, 0),
+    ("0.0.0.0/1", "10.7.7.7", lpm.LEVEL_SHORT, 0),
+    ("10.1.0.0/16", "10.1.200.7", lpm.LEVEL_16, 0),
+    ("10.1.7.0/24", "10.1.7.200", lpm.LEVEL_24, 0),
+    ("10.1.7.7/32", "10.1.7.7", lpm.LEVEL_32, 0),
+    ("2001:db8::/32", "2001:db8:1::1", lpm.LEVEL_SHORT, 1),
+    ("2001:db8:100::/40", "2001:db8:100::1", lpm.LEVEL_SHORT, 1),
+    ("2001:db8:1::/48", "2001:db8:1:2::1", lpm.LEVEL_16, 1),
+    ("2001:db8:1:200::/56", "2001:db8:1:2ab::1", lpm.LEVEL_24, 1),
+    ("2001:db8:1:2ab::/64", "2001:db8:1:2ab::1", lpm.LEVEL_32, 1),
+])
+def test_group_named_from_each_level(ecmp, prefix, address, level, family):
+    ecmp.push(list(lpm.tenant_set_words(7, root=ROOT, ipv4_default=0x44, ipv6_default=0x66)))
+    group_set(ecmp, 12, 0x3000, 11)
+    if family:
+        assert group6(ecmp, prefix, 12) == 0
+    else:
+        assert group4(ecmp, prefix, 12, tenant=7) == 0
+    look = look6 if family else look4
+    for flow_hash in (0x0000, 0x5D17, 0x5D18, 0xFFFF):
+        member = lpm.member_select(flow_hash, 11)
+        assert look(ecmp, address, 7, flow_hash) == (level, 0x3000 + member)
+    group_set(ecmp, 12, 0x3000, 0)
+    assert look(ecmp, address, 7, 0xFFFF) == (lpm.LEVEL_MISS, 0)
+
+
+def test_empty_group_hides_shorter_routes_and_default(ecmp):
+    ecmp.push(list(lpm.tenant_set_words(3, ipv4_default=0x44)))
+    add4(ecmp, "10.0.0.0/8", 0x8)
+    add4(ecmp, "10.1.0.0/16", 0x16)
+    group4(ecmp, "10.1.2.0/24", 0)
+    assert look4(ecmp, "10.1.2.9", flow_hash=0x1234) == (lpm.LEVEL_MISS, 0)
+    assert look4(ecmp, "10.1.3.9", flow_hash=0x1234) == (lpm.LEVEL_16, 0x16)
+    assert look4(ecmp, "11.1.3.9", flow_hash=0x1234) == (lpm.LEVEL_DEFAULT, 0x44)
+    group_set(ecmp, 0, 0x500, 2)
+    assert look4(ecmp, "10.1.2.9", flow_hash=0x8000) == (lpm.LEVEL_24, 0x501)
+
+
+def test_pivot_pushing_with_group_routes(ecmp):
+    group_set(ecmp, 8, 0x800, 4)
+    group_set(ecmp, 9, 0x900, 5)
+    assert group4(ecmp, "10.1.0.0/16", 8) == 0
+    assert add4(ecmp, "10.1.2.0/24", 0xA) == 0
+    assert used(ecmp) == (1, 0)
+    assert look4(ecmp, "10.1.3.1", flow_hash=0xFFFF) == (lpm.LEVEL_16, 0x803)
+    assert look4(ecmp, "10.1.2.1", flow_hash=0xFFFF) == (lpm.LEVEL_24, 0xA)
+
+    # group /20 over a level-24 pivot, pushed into the level-32 chunk
+    assert add4(ecmp, "10.1.2.16/28", 0xC) == 0
+    assert group4(ecmp, "10.1.0.0/20", 9) == 0
+    assert group4(ecmp, "10.1.2.0/24", 9) == 0
+    assert used(ecmp) == (1, 1)
+    assert look4(ecmp, "10.1.2.200", flow_hash=0x0000) == (lpm.LEVEL_24, 0x900)
+    assert look4(ecmp, "10.1.2.20", flow_hash=0xFFFF) == (lpm.LEVEL_32, 0xC)
+    assert look4(ecmp, "10.1.5.1", flow_hash=0xFFFF) == (lpm.LEVEL_24, 0x904)
+    assert look4(ecmp, "10.1.16.1", flow_hash=0x8000) == (lpm.LEVEL_16, 0x802)
+
+    # deletes naming group covers release the chunks
+    assert delete4(ecmp, "10.1.2.16/28", cover=(24, lpm.Group(9))) == 0
+    assert used(ecmp) == (1, 0)
+    assert look4(ecmp, "10.1.2.20", flow_hash=0xFFFF) == (lpm.LEVEL_24, 0x904)
+    assert delete4(ecmp, "10.1.2.0/24", cover=(20, lpm.Group(9))) == 0
+    assert delete4(ecmp, "10.1.0.0/20", cover=(16, lpm.Group(8))) == 0
+    assert used(ecmp) == (0, 0)
+    assert look4(ecmp, "10.1.2.20", flow_hash=0x4000) == (lpm.LEVEL_16, 0x801)
+
+
+def test_group_cover_word_and_checks(ecmp):
+    _, word1 = lpm.route_delete_words(3, 0, 24, ipv4("10.1.2.0"), cover=(16, lpm.Group(13)))
+    assert word1 == (1 << 63) | (16 << 57) | (13 << 43) | (1 << 42)
+    group4(ecmp, "10.1.0.0/16", 13)
+    add4(ecmp, "10.1.2.0/24", 0xB)
+    with pytest.raises(lpm.CoverError):
+        delete4(ecmp, "10.1.2.0/24", cover=(16, 13))
+    with pytest.raises(lpm.CoverError):
+        delete4(ecmp, "10.1.2.0/24", cover=(16, lpm.Group(12)))
+    with pytest.raises(lpm.CoverError):
+        ecmp.push([lpm.route_delete_words(3, 0, 24, ipv4("10.1.2.0"))[0], word1 | (1 << 47)])
+    assert delete4(ecmp, "10.1.2.0/24", cover=(16, lpm.Group(13))) == 0
+
+
+def test_shadowed_group_route(ecmp):
+    group_set(ecmp, 2, 0x20, 2)
+    assert group4(ecmp, "10.1.0.0/23", 2) == 0
+    add4(ecmp, "10.1.0.0/24", 0xA)
+    add4(ecmp, "10.1.1.0/24", 0xB)
+    assert delete4(ecmp, "10.1.0.0/23") == lpm.CAUSE_NOT_FOUND
+    assert delete4(ecmp, "10.1.1.0/24", cover=(23, lpm.Group(2))) == 0
+    assert look4(ecmp, "10.1.1.1", flow_hash=0xFFFF) == (lpm.LEVEL_24, 0x21)
+    assert delete4(ecmp, "10.1.0.0/23") == 0
+
+
+def test_core_reset_empties_every_group(ecmp):
+    for group in range(lpm.GROUPS):
+        group_set(ecmp, group, 100 * group, 1 + group)
+    ecmp.axi_reset()
+    group4(ecmp, "10.1.2.0/24", 7)
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 707)
+    ecmp.core_reset()
+    assert ecmp.group_size == [0] * lpm.GROUPS
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_MISS, 0)
+    for group in range(lpm.GROUPS):
+        group4(ecmp, f"10.2.{group}.0/24", group)
+        assert look4(ecmp, f"10.2.{group}.1", flow_hash=0xFFFF) == (lpm.LEVEL_MISS, 0)
+    group_set(ecmp, 7, 900, 2)
+    assert look4(ecmp, "10.2.7.1", flow_hash=0xFFFF) == (lpm.LEVEL_24, 901)
+
+
+@pytest.mark.parametrize("word", [
+    lpm.group_set_word(5, 1000, 3),
+    lpm.group_route_add_word(3, 0, 24, ipv4("10.1.2.0"), 5),
+])
+def test_base_refuses_group_commands(model, word):
+    add4(model, "10.1.2.0/24", 0x12)
+    row = model.next_row
+    assert model.push([word]) == lpm.CAUSE_OPCODE
+    assert model.error_register == error_value(1, row, lpm.CAUSE_OPCODE)
+    assert look4(model, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 0x12)
+    assert look4(model, "10.1.2.9", flow_hash=0x0000) == (lpm.LEVEL_24, 0x12)
+
+
+def test_group_commands_take_one_word(ecmp):
+    word = lpm.group_set_word(5, 1000, 3)
+    assert ecmp.write_register(lpm.REG_CMD0_LO, word & 0xFFFFFFFF) == lpm.OKAY
+    assert ecmp.write_register(lpm.REG_CMD0_HI, word >> 32) == lpm.OKAY
+    assert ecmp.next_row == 1 and ecmp.group_size[5] == 3
+    assert ecmp.write_register(lpm.REG_CMD1_HI, 0) == lpm.SLVERR
+    assert ecmp.write_command(lpm.group_route_add_word(3, 0, 24, ipv4("10.1.2.0"), 5)) == lpm.OKAY
+    assert ecmp.next_row == 2
+    assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 1002)
+
+
+@pytest.mark.parametrize("word, cause", [
+    (lpm.group_route_add_word(3, 0, 0, 0, 1), lpm.CAUSE_LENGTH),
+    (lpm.group_route_add_word(3, 1, 33, 0, 1), lpm.CAUSE_LENGTH),
+    (lpm.group_route_add_word(3, 0, 63, ipv4("10.1.2.0"), 1), lpm.CAUSE_LENGTH),
+    ((0 << 61) | lpm.group_route_add_word(3, 0, 24, 0, 1) & ((1 << 61) - 1), lpm.CAUSE_OPCODE),
+    ((6 << 61) | lpm.group_route_add_word(3, 0, 24, 0, 1) & ((1 << 61) - 1), lpm.CAUSE_OPCODE),
+    ((7 << 61) | lpm.group_route_add_word(3, 0, 24, 0, 1) & ((1 << 61) - 1), lpm.CAUSE_OPCODE),
+])
+def test_group_route_refusals(ecmp, word, cause):
+    group4(ecmp, "10.1.2.0/24", 1)
+    before = (dict(ecmp.routes), used(ecmp), ecmp.short_free)
+    row = ecmp.next_row
+    assert ecmp.push([word]) == cause
+    assert (dict(ecmp.routes), used(ecmp), ecmp.short_free) == before
+    assert ecmp.error_register == error_value(1, row, cause)
+
+
+def test_group_route_refused_for_resources(ecmp):
+    keys = [ipv4("20.0.0.0")]
+    for top in (21, 22, 23):
+        second = next(s for s in range(256)
+                      if lpm.bucket_of(0, 50, (top << 24) | (s << 16)) == lpm.bucket_of(0, 50, keys[0]))
+        keys.append((top << 24) | (second << 16))
+    for key in keys[:3]:
+        assert ecmp.push([lpm.group_route_add_word(50, 0, 16, key, 1)]) == 0
+    assert ecmp.push([lpm.group_route_add_word(50, 0, 16, keys[3], 1)]) == lpm.CAUSE_BUCKET_FULL
+    for index in range(lpm.SHORT_ENTRIES):
+        assert ecmp.push([lpm.group_route_add_word(1, 0, 12, index << 20, 2)]) == 0
+    assert ecmp.push([lpm.group_route_add_word(1, 0, 12, 99 << 20, 2)]) == lpm.CAUSE_SHORT_FULL
+    assert ecmp.push([lpm.group_route_add_word(1, 0, 12, 5 << 20, 3)]) == 0
+    group_set(ecmp, 3, 0x33, 1)
+    assert ecmp.lookup(1, 0, (5 << 20) | 1, 0xFFFF) == (lpm.LEVEL_SHORT, 0x33)
+
+
+# final revision vectors
+
+def replayed_lookups(lines):
+    """Each lookup record with the route and group that answer it."""
+    model = lpm.LpmModel(ecmp=True)
+    causes = set()
+    found = []
+    for value in gen_vectors_final.read_records(lines):
+        kind = (value >> 156) & 0xF
+        if kind == gen_vectors.RECORD_COMMAND:
+            two = (value >> 152) & 1
+            model.write_command(value & ((1 << 64) - 1), (value >> 64) & ((1 << 64) - 1) if two else None)
+            causes.add(model.last_cause)
+        elif kind == gen_vectors.RECORD_LOOKUP:
+            tenant, family = (value >> 146) & 0xFF, (value >> 145) & 1
+            route = model.longest_match(tenant, family, value & ((1 << 128) - 1))
+            named = model.routes[route] if route is not None else None
+            size = model.group_size[named.number] if isinstance(named, lpm.Group) else None
+            found.append((route, named, size, (value >> 142) & 7, value >> 160))
+    return found, causes
+
+
+def test_final_vectors_are_deterministic_and_committed():
+    lines = gen_vectors_final.generate()
+    assert lines == gen_vectors_final.generate()
+    records = gen_vectors_final.read_records(lines)
+    assert 2500 <= len(records) <= gen_vectors_final.MAX_RECORDS
+    assert lines[0].startswith("// generated by model/gen_vectors_final.py")
+    committed = pathlib.Path(gen_vectors_final.OUTPUT).read_text().splitlines()
+    assert committed == lines, "tests/cases/model_vectors_final.hex is stale: run model/gen_vectors_final.py"
+
+
+def test_final_vectors_cover_groups_sizes_levels_and_causes():
+    lines = gen_vectors_final.generate()
+    found, causes = replayed_lookups(lines)
+    assert causes == set(range(lpm.CAUSE_GROUP_RANGE + 1))
+    grouped = [entry for entry in found if isinstance(entry[1], lpm.Group)]
+    assert {size for _, _, size, _, _ in grouped} == set(range(lpm.MAX_GROUP_SIZE + 1))
+    assert {(lpm.level_of(route.length), route.family) for route, _, size, _, _ in grouped if size} == {
+        (level, family) for level in range(lpm.LEVEL_SHORT, lpm.LEVEL_32 + 1) for family in (0, 1)}
+    assert {named.number for _, named, _, _, _ in grouped} == set(range(lpm.GROUPS))
+    assert any(size == 0 and level == lpm.LEVEL_MISS for _, _, size, level, _ in grouped)
+    errors = [value & 0xFFFFFFFF for value in gen_vectors_final.read_records(lines)
+              if (value >> 156) & 0xF == gen_vectors.RECORD_ERROR]
+    assert any(value >> 24 == lpm.CAUSE_GROUP_RANGE for value in errors)
+
+
+def test_final_replay_matches_and_catches_a_wrong_hash():
+    lines = gen_vectors_final.generate()
+    assert gen_vectors_final.replay(lines) == []
+    found, _ = replayed_lookups(lines)
+    lookup_lines = [i for i, line in enumerate(lines) if not line.startswith("//")
+                    and (int(line, 16) >> 156) & 0xF == gen_vectors.RECORD_LOOKUP]
+    target = next(index for index, entry in zip(lookup_lines, found) if entry[2] and entry[2] >= 2)
+    bad = list(lines)
+    bad[target] = f"{int(bad[target], 16) ^ (1 << 175):044x}"
+    assert gen_vectors_final.replay(bad) != []
+    bad = list(lines)
+    bad[-1] = f"{int(bad[-1], 16) | (1 << 160):044x}"
+    assert gen_vectors_final.replay(bad) != []
