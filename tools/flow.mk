@@ -212,6 +212,22 @@ $(VIEW_FILES) &: $(PIPE)/views.inputs
 		$(call layout,lpm_pipe,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_pipe/views VIEW_SDC=$(OUT)/lpm_pipe/views/func_view.sdc); \
 	done
 
+# the routed top's pin and outline definition and timing views for the chip, each corner in a session of its own
+TOP_VIEWS := $(TOP)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/lpm_top.lef $(TOP_VIEWS)/lpm_top_slow.lib $(TOP_VIEWS)/lpm_top_typical.lib \
+	$(TOP_VIEWS)/lpm_top_fast.lib
+
+$(TOP)/views.inputs: FORCE $(TOP)/6_final.odb $(VIEW_FILES)
+	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),)
+
+$(TOP_VIEW_FILES) &: $(TOP)/views.inputs
+	mkdir -p $(TOP_VIEWS)
+	grep -v set_driving_cell constraints/lpm_top/func.sdc > $(TOP_VIEWS)/func_view.sdc
+	for corner in fast typical slow; do \
+		$(call layout,lpm_top,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_top/views \
+			VIEW_SDC=$(OUT)/lpm_top/views/func_view.sdc $(call level_env,lpm_top)); \
+	done
+
 # pictures of the placed and final levels
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.1 \
