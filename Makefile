@@ -17,6 +17,75 @@ doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl
 		PARTITION_VIEWS=$(OUT)/lpm_pipe/views $(DRAW) flow/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png
 
+# final revision: the patches in eco/ applied to a copy of the RTL and bench, laid out from the base's floorplan
+FINAL := $(BUILD)/final
+FINAL_SRC := $(FINAL)/src
+FINAL_PATCHES := eco/final_rtl.patch eco/final_bench.patch
+FINAL_MAKE = $(MAKE) --no-print-directory BUILD=$(FINAL) RTL_DIR=$(FINAL_SRC)/rtl BASE_BUILD=$(BUILD)
+.PHONY: final final-src final-pipe final-top
+
+final: final-top
+
+# The copy is made again only when the patch or the base's sources change.
+final-src:
+	@mkdir -p $(FINAL)
+	@{ sha256sum $(FINAL_PATCHES) $$(find rtl tb -type f | sort); } | sha256sum > $(FINAL)/src.inputs.new
+	@if cmp -s $(FINAL)/src.inputs.new $(FINAL)/src.inputs && test -d $(FINAL_SRC); then rm $(FINAL)/src.inputs.new; \
+	else rm -rf $(FINAL_SRC) && mkdir -p $(FINAL_SRC) && cp -r rtl tb $(FINAL_SRC)/ \
+		&& for patch in $(FINAL_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(FINAL_SRC) < $$patch || exit 1; done \
+		&& mv $(FINAL)/src.inputs.new $(FINAL)/src.inputs && echo "final-src: patched copy in $(FINAL_SRC)"; fi
+
+final-pipe: final-src $(PIPE)/2_1_floorplan.odb
+	$(FINAL_MAKE) pipe-gds views
+
+final-top: final-pipe $(TOP)/2_1_floorplan.odb
+	$(FINAL_MAKE) top-gds
+
+# hand-off of both revisions: the top's GDS, both levels' netlists, SPEF, constraints by mode and sign-off
+# timing reports, and the top's LEF and Liberty for the chip; `make signoff` must have run first
+HANDOFF := $(BUILD)/handoff
+HANDOFF_MODES := func shift capture
+HANDOFF_CORNERS := SS TT FF
+.PHONY: handoff handoff-base handoff-final
+
+handoff: handoff-base handoff-final
+
+handoff-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
+	$(call handoff,base,$(BUILD),)
+
+handoff-final: final-top
+	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
+	$(call handoff,final,$(FINAL),_final)
+
+# $(call handoff,REVISION,LEVELS' BUILD,SIGN-OFF SUFFIX)
+define handoff
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(addprefix $(HANDOFF)/$(1)/,gds netlist spef views constraints timing)
+	cp $(2)/lpm_top/6_final.gds $(HANDOFF)/$(1)/gds/lpm_top.gds
+	for level in lpm_pipe lpm_top; do \
+		cp $(2)/$$level/6_final.v $(HANDOFF)/$(1)/netlist/$$level.v || exit 1; \
+		cp $(2)/$$level/6_final.spef $(HANDOFF)/$(1)/spef/$$level.spef || exit 1; \
+		cp $(2)/$$level/views/$$level.lef $(2)/$$level/views/$${level}_*.lib $(HANDOFF)/$(1)/views/ || exit 1; \
+		views=; test $$level = lpm_top && views=PARTITION_VIEWS=$(abspath $(2))/lpm_pipe/views; \
+		for mode in $(HANDOFF_MODES); do \
+			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
+				CONSTRAINTS=$(ROOT)/constraints/$$level MODE=$$mode $$views \
+				HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/constraints/$${level}_$$mode.sdc \
+				$(LAYOUT) $(ROOT)/flow/handoff.tcl > logs/handoff_$$mode.log 2>&1) \
+				|| { tail -20 $(2)/$$level/logs/handoff_$$mode.log; exit 1; }; \
+			for corner in $(HANDOFF_CORNERS); do \
+				for check in setup hold; do \
+					report=$(BUILD)/signoff/$$level$(3)/timing/$$mode/$$corner/$$check.rpt; \
+					test -s $$report || { echo "handoff: no sign-off report $$report"; exit 1; }; \
+					cp $$report $(HANDOFF)/$(1)/timing/$${level}_$${mode}_$${corner}_$$check.rpt; \
+				done; \
+			done; \
+		done; \
+	done
+	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
+	echo "handoff: $(1) revision in $(HANDOFF)/$(1), $$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files"
+endef
+
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
 
