@@ -22,6 +22,17 @@ The block balances its own tree, including the partitions' clock pins, so that
 every register it owns arrives within 30 ps of the mean. Port budgets count from
 that mean arrival.
 
+Test
+----
+
+Scan has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``: chains 0 to 23
+run through the partitions (six each, pipe 0 first), 24 to 30 through the top's
+``clk`` flip-flops and 31 through its ``axi_clk`` flip-flops. The longest chain
+holds 721 flip-flops in the base revision, so a pattern takes about 7.2 us at
+the 100 MHz shift clock. Both clocks run at 10 ns in the test modes, with
+``test_mode`` at 1 and ``scan_en`` at 1 to shift and 0 to capture. The final
+revision keeps every pin.
+
 Resets
 ------
 
@@ -72,3 +83,40 @@ the whole die. The chip's grid above M7 should reach every pair. The block's
 static drop stays within 3% of the
 supply per rail, measured from its M7 pins, split as 2.0% inside a partition
 and 1.0% at the top. The chip's grid above M7 adds its own drop.
+
+Deliverables
+------------
+
+``make handoff`` writes both revisions, the base under ``build/handoff/base``
+and the final revision (ECMP) under ``build/handoff/final``, after ``make
+signoff`` has signed them off. Each folder holds a manifest of checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - folder
+     - contents
+   * - ``gds``
+     - ``lpm_top.gds``, the top with the partitions' layout merged in
+   * - ``netlist``
+     - ``lpm_top.v`` and ``lpm_pipe.v``, the routed netlists with scan
+   * - ``spef``
+     - ``lpm_top.spef`` and ``lpm_pipe.spef``, extracted from the routed levels
+   * - ``constraints``
+     - each level's ``func``, ``shift`` and ``capture`` constraints, written out
+       from the routed level with the port delays resolved
+   * - ``timing``
+     - the sign-off setup and hold reports of each level, mode and corner
+       (SS, TT, FF)
+   * - ``views``
+     - ``lpm_top.lef``, the pin and outline definition for the chip top, and
+       ``lpm_top_slow.lib``, ``lpm_top_typical.lib`` and ``lpm_top_fast.lib``,
+       each written in a session of its own; the partition's LEF and Liberty
+
+The two revisions have the same outline, the same partition placements and the
+same pins, which ``scripts/check_identity`` compares in ``make checks``, so the
+chip can swap one ``lpm_top`` for the other. The final revision answers a
+lookup 10 cycles after the request instead of 8, can return a next hop from a
+group chosen by the request's flow hash, and takes the group commands that the
+base refuses. Its timing views and netlists differ, and the chip must time it
+with its own.

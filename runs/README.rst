@@ -130,3 +130,13 @@ break. A figure the record does not give reads "not recorded".
      - 0 markers outside the stock classes
      - 2,597.6 partition, 3,352.0 top
      - partition SIGNOFF PASS; top SIGNOFF FAIL on mutants (25 of 30); own checks pass
+   * - r12_top_scan_chains
+     - lpm_top
+     - sign-off timing
+     - +72.1 (flat +58.3)
+     - 0
+     - +7.8 (flat +8.6)
+     - not recorded
+     - not run
+     - not recorded
+     - 32 scan chains, longest top chain 643; a delay buffer at u_pipe1's clock pin; hold margin 5 ps
