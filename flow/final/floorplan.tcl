@@ -1,41 +1,7 @@
 # final revision floorplan: the base's taps, regions, supply pins and power grid spliced into the netlist's DEF
 source $::env(FLOW_DIR)/lib.tcl
 
-proc read_lines {path} {
-  set file [open $path]
-  set lines [split [read -nonewline $file] "\n"]
-  close $file
-  return $lines
-}
-
-# the lines of a DEF section, without its head and END line
-proc section {lines name} {
-  set first [lsearch -regexp $lines "^$name \\d+ ;"]
-  set last [lsearch -exact $lines "END $name"]
-  if {$first < 0 || $last < $first} {
-    return {}
-  }
-  return [lrange $lines [expr {$first + 1}] [expr {$last - 1}]]
-}
-
-# the entries of a section whose first line matches pattern, each with its continuation lines
-proc entries {lines pattern} {
-  set found {}
-  set taking 0
-  foreach line $lines {
-    if {[string match "    - *" $line]} {
-      set taking [regexp -- $pattern $line]
-    }
-    if {$taking} {
-      lappend found $line
-    }
-  }
-  return $found
-}
-
-proc count_entries {lines} {
-  return [llength [lsearch -all $lines "    - *"]]
-}
+source $::env(FLOW_DIR)/final/def_text.tcl
 
 set base [read_lines $::env(BASE_RESULTS)/2_1_floorplan.def]
 set netlist [read_lines $::env(RESULTS)/2_0_netlist.def]
@@ -87,9 +53,7 @@ foreach line $netlist {
     lappend spliced $line
   }
 }
-set file [open $::env(RESULTS)/2_1_spliced.def w]
-puts $file [join $spliced "\n"]
-close $file
+write_lines $::env(RESULTS)/2_1_spliced.def $spliced
 
 read_def $::env(RESULTS)/2_1_spliced.def
 read_sdc $::env(CONSTRAINTS)/func.sdc
