@@ -118,7 +118,7 @@ $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
 	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
 else
 # final revision: the new netlist in the base's floorplan, with the base's taps and power grid
-FINAL_FLOORPLAN := flow/final/netlist.tcl flow/final/floorplan.tcl
+FINAL_FLOORPLAN := flow/final/def_text.tcl flow/final/netlist.tcl flow/final/floorplan.tcl
 
 $(BUILD)/%/2_1_floorplan.inputs: FORCE $(BUILD)/%/1_synth.v $(BASE_BUILD)/%/2_1_floorplan.def
 	$(call inputs,$(BUILD)/$*/1_synth.v $(BASE_BUILD)/$*/2_1_floorplan.def $(FLOW_COMMON) $(FINAL_FLOORPLAN) \
