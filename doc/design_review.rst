@@ -150,6 +150,43 @@ it. Bench runs are named by their ``+test=`` plusarg.
        level-32 chunk in use names it as parent.
      - bench ``review``; model tests
 
+The final revision (ECMP) changes the architecture, so its specification was
+reviewed in the same way, by a reader who had only the requirements and that
+text. The reader worked group sets, group routes at every level, sizes 0 to 17,
+bases near 16383, rewrites under traffic and each reset through it, and
+recomputed its budgets. Two faults came back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - 611 added flip-flops and about 250 um2 take the partition's starting
+       utilization from 50% to 56 or 57% in the fixed outline, not the about
+       54% of the requirements, and the text left open which figure the
+       floorplan check holds.
+     - medium
+     - Measured at the first synthesis: 55.5%. The floorplan check holds the
+       final revision to 49 to 59%, about 54% with the base's five points
+       either way. The 70 flip-flops that the group write could save would give
+       55.0%, so the design keeps them; the placed partition routes and meets
+       timing in the base outline.
+     - ``scripts/check_floorplan --revision final`` in ``make checks``
+   * - F2
+     - The S8 depth of 17 levels left out the fan-out of the selected size to
+       the 16 partial products and the 5% OCV; at 40 ps a level the path needs
+       756 ps of its 755.
+     - medium
+     - The budget was settled on the routed partition: 22 cells in 802 ps, most
+       of them LVT and SLVT, +40.0 ps of slack at SS with OCV. The stage
+       boundary stays, and the specification gives the measured path.
+     - final partition's sign-off timing; flat timing of the final revision
+
 One remark needed no change to the plan: the constraints take ``axi_clk`` as
 aligned with ``clk`` at the pins, which the chip's divider and tree must
 guarantee. Case S4 puts a number on that requirement.

@@ -188,10 +188,10 @@ commands one at a time, in buffer order.
      - tenant set
      - 2
    * - 4
-     - group set; reserved for the final revision, refused by the base
+     - group set, refused by the base (see `Final revision`_)
      - 1
    * - 5
-     - group route add; reserved for the final revision, refused by the base
+     - group route add, refused by the base (see `Final revision`_)
      - 1
    * - 6, 7
      - reserved; refused
@@ -358,7 +358,7 @@ access to an unmapped address return SLVERR (2'b10) and change nothing.
      - RO
      - [15:0] refused commands, saturating, [22:16] buffer row of the first
        refused command, [23] a refusal was recorded, [26:24] cause of the first
-       refusal; cleared by a core reset only
+       refusal, [31:27] read 0; cleared by a core reset only
    * - 0x008
      - ID
      - RO
@@ -522,9 +522,9 @@ data to it.
      - ``[4:0]`` entry index
      - 44 bits
    * - 6
-     - group table (write only); reserved for the final revision, ignored by the base
+     - group table (write only), ignored by the base (see `Final revision`_)
      - ``[3:0]`` group
-     - 
+     - base and size
    * - 7
      - clear (write only): tenant directory and level-16 row ``[7:0]`` and, for rows below 128, both bitmap rows ``[6:0]`` are written with zeros
      - ``[7:0]``
@@ -647,3 +647,258 @@ reports its own level. The bitmap of a pivot entry is not read.
      - family
 
 A kind-3 entry reads as a next hop in the base revision, at every level.
+
+Final revision
+--------------
+
+In the final revision a route may name one of 16 next-hop groups in place of a
+next hop, and the request's flow hash picks the member of the group that
+answers. This section gives what changes at the ports and in the registers.
+Everything else is as described above for the base revision. The ID register
+reads 32'h4C50_4D02 in the final revision, so that software can tell the two
+apart.
+
+Group results
+~~~~~~~~~~~~~
+
+A response is valid in the tenth cycle after its request is taken, so the
+cluster samples it at the tenth rising edge. Responses keep request order, and
+``cN_req_ready`` follows the rules of the base revision.
+
+The route that answers is chosen as in `Lookup result`_. When that route names
+a group, the group's size and base decide the response:
+
+.. list-table::
+   :header-rows: 1
+
+   * - size of the group
+     - ``cN_rsp_nexthop``
+     - ``cN_rsp_level``
+   * - 1 to 16
+     - base + member
+     - the level of the route (2 to 5)
+   * - 0, empty
+     - 0
+     - 0, a miss
+
+The member is
+
+``member = (hash * size) >> 16``
+
+where ``hash`` is the request's ``cN_req_hash`` and both operands are unsigned,
+so the member is always below the size. Each member takes a contiguous range of
+hash values, and the lengths of the ranges differ by at most one. A group of
+size 1 always answers with its base, and a group of size 16 takes
+``hash[15:12]`` as its member. This mapping stands until the hash definition is
+approved.
+
+Example: group 5 has base 1000 and size 3. Its members take the hash values
+0x0000 to 0x5555 (21,846 values), 0x5556 to 0xAAAA and 0xAAAB to 0xFFFF (21,845
+each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cN_req_hash``
+     - hash * 3
+     - member
+     - ``cN_rsp_nexthop``
+   * - 0x0000
+     - 0x00000
+     - 0
+     - 1000
+   * - 0x5555
+     - 0x0FFFF
+     - 0
+     - 1000
+   * - 0x5556
+     - 0x10002
+     - 1
+     - 1001
+   * - 0xAAAA
+     - 0x1FFFE
+     - 1
+     - 1001
+   * - 0xAAAB
+     - 0x20001
+     - 2
+     - 1002
+   * - 0xFFFF
+     - 0x2FFFD
+     - 2
+     - 1002
+
+The group set 64'h8000_0005_0003_03E8 gives group 5 that base and size, and the
+group route add 64'hA0E6_0005_0A01_0200 adds 10.1.2.0/24 → group 5 for IPv4 in
+tenant 7. A lookup of 10.1.2.9 by tenant 7 then returns next hop 1001 at level 4
+with hash 0x5556, and 1002 at level 4 with hash 0xFFFF. After the group set
+64'h8000_0005_0000_0000 (size 0), both lookups return a miss.
+
+The tenant's defaults remain next hops, so level 1 never names a group.
+
+Group commands
+~~~~~~~~~~~~~~
+
+Opcodes 4 and 5 are accepted in the final revision. Both are one word.
+
+.. list-table:: Group set (opcode 4)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:61
+     - opcode, 4
+   * - 35:32
+     - group
+   * - 20:16
+     - size, 0 to 16
+   * - 13:0
+     - base
+
+.. list-table:: Group route add (opcode 5)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63:61
+     - opcode, 5
+   * - 60:53
+     - tenant
+   * - 52
+     - family
+   * - 51:46
+     - key length, 0 to 32
+   * - 35:32
+     - group
+   * - 31:0
+     - key; bits below the key length are ignored
+
+All other bits of both commands are zero. The group of a group route add stands
+where a route add has the low bits of its next hop.
+
+.. list-table:: Second word of a route delete, final revision
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 63
+     - cover valid
+   * - 62:57
+     - cover key length
+   * - 56:43
+     - cover next hop, or the cover's group in bits 46:43 when bit 42 is set
+   * - 42
+     - the cover is a group route
+   * - 41:0
+     - zero
+
+The command rules of the base revision hold, with these additions:
+
+* A group set replaces the group's base and size together. A size of 0 empties
+  the group.
+* A group route add is a route add whose value is a group. It takes the same
+  resources and sends the same slots, and it is refused for the same causes.
+  Adding a route that already exists (same tenant, family, key length and key)
+  replaces its value, whether that was a next hop or a group, by the group, and
+  a route add over a group route replaces the group by its next hop.
+* A route delete removes a group route like any other route, and its cover may
+  be a group route. Only a cover of key length 16 or more is used, as before.
+* The engine does not check that a group named by a route has been set, nor
+  that a group being emptied is named by no route. Such a route answers as
+  shown in `Group results`_.
+* A group set is refused when its size exceeds 16 or its base plus its size
+  exceeds 16384, with cause 8. A refused group set changes no group. For
+  example, 64'h8000_000F_0004_3FFC (group 15, base 16380, size 4) is accepted
+  and hash 0xC000 then answers 16383, while 64'h8000_000F_0005_3FFC (size 5) is
+  refused.
+* A tenant set cannot name a group.
+* Opcodes 0, 6 and 7 remain refused with cause 1.
+
+A group command takes one row of the command buffer and keeps ``STATUS.busy``
+high like any other command. The ERROR register's cause field is 4 bits wide in
+the final revision, so that cause 8 fits. Bit 27 reads 0 for causes 1 to 7, as
+in the base revision.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - description in the final revision
+   * - 0x004
+     - ERROR
+     - RO
+     - [15:0] refused commands, saturating, [22:16] buffer row of the first
+       refused command, [23] a refusal was recorded, [27:24] cause of the first
+       refusal, 1 to 8; cleared by a core reset only
+   * - 0x008
+     - ID
+     - RO
+     - 32'h4C50_4D02
+
+.. list-table:: Refusal cause added
+   :header-rows: 1
+
+   * - cause
+     - meaning
+   * - 8
+     - group set out of range: size above 16, or base plus size above 16384
+
+Group table on the update bus
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pipe holds 16 groups, and the engine writes a group with one write slot of
+target 6 to all four pipes. The row address ``[3:0]`` is the group, and the row
+data is:
+
+.. list-table:: Group row (target 6)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 13:0
+     - base
+   * - 20:16
+     - size, 0 to 16
+
+The other data bits are zero, and ``upd_bm_we`` is ignored for target 6. A read
+of target 6 is ignored, and the group table has no read-back.
+
+Kind 3 marks a group in a level-16 way, a chunk entry and a short-prefix entry.
+Its value field holds the group in bits 3:0 and zeros in bits 13:4, and the pipe
+reads bits 3:0 only. The bitmap code of a group entry gives its route's origin
+as for a next-hop entry.
+
+Ordering and throughput
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A group set sends exactly one write slot, so each pipe drops
+``cN_req_ready`` for one cycle for it, and the command costs one lookup in every
+pipe with no read. In pipe N, requests taken before that cycle use the group's
+old base and size, and requests taken after it use the new base and size
+together. A lookup never uses the base of one group set with the size of
+another. The pipes take the slot up to four cycles apart, so lookups taken in
+different pipes in the same cycle may use different versions of a group. Once
+``STATUS.busy`` reads 0, every lookup taken afterwards uses every group set
+pushed so far.
+
+A group route add sends the same slots as a route add of the same key length,
+and the ordering rules of the base revision hold for it.
+
+Resets in the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - outcome
+   * - core reset alone
+     - As in the base revision, and every group becomes empty (size 0). The
+       table clear does not write the group table.
+   * - AXI reset alone
+     - As in the base revision. The group table is unchanged, and group
+       commands already pushed execute.
+   * - both together
+     - as a core reset, and the slave starts from reset

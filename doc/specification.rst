@@ -347,8 +347,8 @@ partition and 1,500 in each of the top's three ``clk`` chains, so that shift at
 100 MHz took 15 us per pattern. The chains are therefore set from these counts:
 the top's ``clk`` flip-flops are spread over seven chains of about 640, below
 the partition's 721, and the tester's shift time per pattern falls to about
-7.2 us, set by the partition's chains. The final revision's group table adds
-about 70 flip-flops to each partition chain.
+7.2 us, set by the partition's chains. The final revision adds about 100
+flip-flops to each partition chain (see Final revision).
 
 The partition's height is set by its tallest macro column, the middle one:
 42.0 + 21.6 + 21.6 + 84.0 = 169.2 um, plus the keep-outs at its ends. Its
@@ -427,11 +427,217 @@ SRAM, so 13 mW of macro power in a partition and 3 mW at the top.
 Final revision
 --------------
 
-The base revision carries what ECMP needs. ``req_hash`` reaches every pipe,
-the update bus can address a 16-entry group table in each pipe, the command
-format can name a group, and entry kind 3 is reserved for it. The final
-revision adds the group table (base and size of 16 groups, in flip-flops) and
-two stages after S7: the member from the flow hash and the group size, then the
-next hop from the group's base and the member. Latency becomes 10 cycles. The
-outline, partition placements and all pins stay as they are, and the partition
-outline leaves room for its utilization to rise to about 54%.
+The final revision adds ECMP. A route may name one of 16 next-hop groups in
+place of a next hop, and each pipe keeps a group table that gives every group a
+base and a size. The request's flow hash picks a member of the group, and the
+next hop is the base plus the member. The base revision already carries what
+this needs: ``req_hash`` reaches every pipe, the update bus addresses the group
+table as target 6, entry kind 3 marks a group in every table, and opcodes 4 and
+5 are the group commands, which the base refuses. The outline, the partition
+placements and all pins stay as in the base revision, and a script compares the
+two revisions' outline, placements and pins. The command and row formats, the
+mapping from hash to member and the results are given in the interface
+document, in its Final revision section.
+
+Group table
+~~~~~~~~~~~
+
+Each pipe holds 16 groups in flip-flops (``lpm_group_table``). A group is a
+14-bit base and a 5-bit size. A size of 1 to 16 gives that many members, with
+next hops from base to base + size - 1, and a size of 0 leaves the group
+empty. The four pipes hold identical copies, like every other table. Each group
+has its own clock gate, as the short-table entries do, and S8 reads the table
+through a 16-way select on the group number.
+
+A group set reaches the pipes as one write slot of target 6, which carries the
+group number, the base and the size. It costs one lookup cycle in every pipe,
+like any row write, and needs no read. The slot moves down the pipe in its
+bubble like every other slot and writes the whole group eight edges after it
+took its place in S0, at the edge where a lookup in that place would register
+its member. A lookup therefore sees
+exactly the group writes that entered its pipe before it, and the base and size
+that it uses always come from the same write. The group table has no read-back,
+because the engine never needs its contents.
+
+A route that names a group is a route like any other. Its value holds the group
+number in bits 3:0 with zeros above, and its kind is 3 in whichever table it
+lands: a short entry, a level-16 way, or chunk entries. The pipe ranks it
+exactly as it ranks a next-hop route, and the group number becomes a next hop
+only after S7.
+
+Stages S8 and S9
+~~~~~~~~~~~~~~~~
+
+Stages S0 to S7 do the work of the base revision, with two additions. The flow
+hash is registered at S0 and moves down with the tag, and each candidate result
+(short table, level 16, level 24 and level 32) carries a group flag beside its
+14-bit value. The registers that drive the response in the base revision now
+hold the final choice for S8.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - work in the cycle before the edge
+   * - 8
+     - S8
+     - base and size of the group that the result names, selected by its group number, and the member from the hash and the size, or a miss where the group is empty
+   * - 9
+     - S9
+     - next hop from the base and the member for a group result, else the S8 value, into the response registers
+
+The cluster samples the response at edge 10, so the latency is 10 cycles, the
+specification's bound. The response registers stay at the north end of the
+right strip and drive the ports as in the base revision, so the port budgets do
+not change. The group table, the member select and the adder are placed beside
+them. The hash crosses the middle column on M5 and M6 with the other signals,
+and since it is registered in every stage its wire has a whole cycle.
+
+Member select
+~~~~~~~~~~~~~
+
+The hash definition awaits the customer's approval, so we fix an interim
+mapping and keep it in one module, ``lpm_member_select``. It takes the 16-bit
+hash and the group's size and returns the 4-bit member, which is the product of
+the two shifted right by 16 bits. Each member thus gets a contiguous range of
+hash values, and the ranges differ in length by at most one value, which is as
+even as a modulo would make them. The approved mapping will replace this module
+alone. It must keep the module's ports, give a member below the size for every
+size from 1 to 16, and fit in what S8 leaves it, about 550 ps at SS after the
+size has been selected. The module's output for size 0 is not used.
+
+We chose the multiply over a true modulo for its depth. A modulo by any size
+from 1 to 16 is a division of the hash, about 12 dependent steps of a 5-bit
+compare and select, some 50 gate levels or 1.5 to 2 ns at SS. That needs two
+more stages, and the 10-cycle bound has no room for them. The multiply takes
+the size 16 as a shift (the member is then ``hash[15:12]``), so its array is 16
+by 4 bits with four partial-product rows.
+
+The S8 path starts at the S7 result register and ends at the member register.
+Its budget at SS takes the clock-to-output, setup and skew of the scan
+flip-flops from the path reports of the routed base partition (``make
+pipe-final``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps
+   * - clock period
+     - 1000
+   * - setup uncertainty
+     - -30
+   * - setup of the S8 register
+     - -50
+   * - clock to output of the S7 register
+     - -130
+   * - clock skew between the two registers
+     - -35
+   * - left for gates and wire
+     - 755
+
+The first estimate gave the path 17 gate levels. The review of this revision
+found that it left out the fan-out of the selected size to the 16 partial
+products of its row and the 5% OCV, which together take the margin at 40 ps a
+level. The routed partition settles it. Its latest path is this one, from
+``u_result_select.choice_value[2]`` to ``u_group_result.s8_member[3]``, with 22
+cells in 802 ps after the S7 register's 82 ps clock-to-output, most of them LVT
+and SLVT, and the member register's clock arrives 34 ps before the launching
+register's. Sign-off at SS, with OCV, gives it +40.0 ps of slack (``make
+signoff``, the final partition's sign-off run). The select of the size with its
+fan-out to the 16 groups takes about 390 ps of it. The select of the base runs
+beside it and goes straight to a register. S9 (a 4-bit add with its carry into
+the upper 10 bits, the sum, and the choice of next hop) has ample margin.
+
+Next hop
+~~~~~~~~
+
+S9 adds the member to the base in 14 bits. The engine refuses a group set whose
+base plus size exceeds 16384, so base + member never passes 16383 and the adder
+never wraps. A result that names an empty group becomes a miss in S8, with next
+hop 0 and level 0. The group's route has already won the longest match by then,
+so a shorter route or the tenant's default does not answer in its place. A group
+result keeps the level of the route that named the group (2 to 5), so the
+clusters see the same levels as in the base revision.
+
+The tenant's defaults stay plain next hops. The directory row has one spare bit,
+and a group flag for each family would need two.
+
+Group commands
+~~~~~~~~~~~~~~
+
+The engine takes a group route add exactly as a route add, with the same
+resources, checks and slots. Only the value differs, being kind 3 with the
+group number. The shadows hold route lengths only, so they treat a group route
+like any other, and pivot pushing pushes the group reference. A chunk filled
+under a group leaf gets kind-3 entries of that group, and a group route pushed
+into a child chunk writes its kind and group into every entry that inherits.
+Entries that the engine reads back keep their kind, so the engine carries a
+kind bit with every value it writes (the new route, the inherited route and the
+cover). A delete removes a route whatever its value, and its cover may be a
+group route. A released chunk's parent is rewritten with the cover, group or
+next hop.
+
+The engine does not check that a group is set when a route names it, and it
+keeps no copy of the group table. Such a check would need that copy and a count
+of the routes naming each group, so that emptying a group in use could be
+refused as well. Software sets a group before naming it, and until then a route
+that names it answers as a miss.
+
+A group set is checked before its slot. It is refused when the size exceeds 16
+or the base plus the size exceeds 16384, and a refused group set changes
+nothing. The error register counts it with a cause of its own, 8. The base
+revision's cause field has 3 bits and its seven codes are all taken, so the
+final revision widens the field into bit 27 of the error register, which reads
+0 in the base.
+
+Resets
+~~~~~~
+
+A core reset sets the size of every group to 0, as it clears the short table
+and the chunk tables, so every group is empty when the clear ends. The clear's
+slots do not touch the group table. The base fields are not reset, because an
+empty group never reads its base. An AXI reset alone leaves the group table and
+the routes as they are. It drops a half-written command, and commands already
+pushed, group commands among them, still execute.
+
+Flip-flops and area
+~~~~~~~~~~~~~~~~~~~
+
+The additions to a partition are mostly flip-flops. The group write is carried
+in the slot registers that already run to S4 and in new registers from S5 to
+S7.
+
+.. list-table:: Added flip-flops in a partition (estimate)
+   :header-rows: 1
+
+   * - item
+     - flip-flops
+   * - group table, 16 groups of 14 + 5 bits
+     - 304
+   * - flow hash, S0 to S7
+     - 128
+   * - group write, flags from S0 and data from S5 to S7
+     - 77
+   * - group flag of the short entries and their reduction
+     - 40
+   * - group flag of the best result, S3 to S7
+     - 5
+   * - S8 registers (valid, tag, level, value or base, member, add)
+     - 31
+   * - S9 registers, which drive the response
+     - 26
+   * - total
+     - about 610
+
+The first synthesis of the final revision (``make final``) gives 4,932
+flip-flops in a partition, 611 more than the base, on six chains of 822, within
+the limit of 850 but above the first estimate of about 790. The standard-cell
+area grows by 249.7 um2 to 2,190.1 um2 (12.9%), two thirds of it in flip-flops,
+against the 8% more logic first estimated. In the base outline that puts the
+starting utilization at 55.5% rather than about 54% (49.4% in the base), and the
+placed partition at 73.0%. It routes without overflow and meets timing, so the
+outline stays. Carrying the group write in its own bubble's hash and tag
+registers instead would save about 70 flip-flops and 19 um2, which would bring
+the utilization to 55.0%, so it was not taken.
