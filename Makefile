@@ -5,8 +5,8 @@
 
 include tools/flow.mk
 
-.PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top
-all: pipe-gds views top-gds pictures
+.PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top signoff-pipe-final signoff-top-final
+all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final
 
 # the README's pictures of the final levels, coarser than the build's; generated, committed with this rule
 .PHONY: doc-pictures
@@ -98,8 +98,15 @@ signoff-pipe: $(PIPE)/6_final.gds
 signoff-top: $(TOP)/6_final.gds $(VIEW_FILES)
 	signoff run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
 
-# Every level is signed off and every own check run, even after a failure, so that one run shows all verdicts.
-SIGNOFF_STEPS := signoff-pipe signoff-top checks
+signoff-pipe-final: final-pipe $(PIPE)/6_final.gds
+	signoff run signoff/lpm_pipe_final.toml -j $(SIGNOFF_JOBS)
+
+signoff-top-final: final-top $(TOP)/6_final.gds
+	signoff run signoff/lpm_top_final.toml -j $(SIGNOFF_JOBS)
+
+# Every level of both revisions is signed off and every own check run, even after a failure, so that one run
+# shows all verdicts.
+SIGNOFF_STEPS := signoff-pipe signoff-top signoff-pipe-final signoff-top-final checks
 
 signoff:
 	@mkdir -p $(BUILD); passed=0; failed=0; verdicts=""; \
@@ -112,10 +119,12 @@ signoff:
 	echo "signoff: $$passed passed, $$failed failed" | tee -a $(BUILD)/signoff_verdicts.txt; \
 	test $$failed -eq 0
 
-# own checks on the final levels: floorplan and scan targets, scan shift, four-state reset, flat timing
+# own checks on the final levels of both revisions: floorplan and scan targets, scan shift, four-state reset,
+# flat timing, and the identity of the two revisions' outline, placements and pins
 CHECKS := $(BUILD)/checks
-CHECK_STEPS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
+REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing
+CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -127,30 +136,42 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-check-floorplan-pipe: $(PIPE)/6_final.gds
-	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/6_final.def --start $(PIPE)/2_1_floorplan.def \
-		--chains $(PIPE)/scan_chains.txt --pending signoff/pending
+# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION)
+define revision_checks
+check-floorplan-pipe$(1): $(3)
+	scripts/check_floorplan --level lpm_pipe --def $(2)/lpm_pipe/6_final.def --start $(2)/lpm_pipe/2_1_floorplan.def \
+		--chains $(2)/lpm_pipe/scan_chains.txt --revision $(5) --pending signoff/pending
 
-check-floorplan-top: $(TOP)/6_final.gds
-	scripts/check_floorplan --level lpm_top --def $(TOP)/6_final.def --chains $(TOP)/scan_chains.txt \
-		--partition-chains $(PIPE)/scan_chains.txt --lef $(VIEWS)/lpm_pipe.lef --pending signoff/pending
+check-floorplan-top$(1): $(3)
+	scripts/check_floorplan --level lpm_top --def $(2)/lpm_top/6_final.def --chains $(2)/lpm_top/scan_chains.txt \
+		--partition-chains $(2)/lpm_pipe/scan_chains.txt --lef $(2)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending
 
-check-scan-pipe: $(PIPE)/6_final.gds
-	scripts/scan_shift --top lpm_pipe --netlist $(PIPE)/6_final.v --simulator "$(SIMULATE)" --build $(CHECKS)/scan_pipe
+check-scan-pipe$(1): $(3)
+	scripts/scan_shift --top lpm_pipe --netlist $(2)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
+		--build $(CHECKS)/scan_pipe$(1)
 
-check-scan-top: $(TOP)/6_final.gds
-	scripts/scan_shift --top lpm_top --netlist $(TOP)/6_final.v --netlist $(PIPE)/6_final.v \
-		--simulator "$(SIMULATE)" --build $(CHECKS)/scan_top
+check-scan-top$(1): $(3)
+	scripts/scan_shift --top lpm_top --netlist $(2)/lpm_top/6_final.v --netlist $(2)/lpm_pipe/6_final.v \
+		--simulator "$(SIMULATE)" --build $(CHECKS)/scan_top$(1)
 
-check-four-state-rtl:
-	scripts/four_state --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_rtl
+check-four-state-rtl$(1): $(if $(1),final-src)
+	scripts/four_state --design $(4) --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_rtl$(1)
 
-check-four-state-netlist: $(TOP)/6_final.gds
-	scripts/four_state --netlist $(TOP)/6_final.v --netlist $(PIPE)/6_final.v --simulator "$(SIMULATE)" \
-		--build $(CHECKS)/four_state_netlist
+check-four-state-netlist$(1): $(3)
+	scripts/four_state --design $(4) --netlist $(2)/lpm_top/6_final.v --netlist $(2)/lpm_pipe/6_final.v \
+		--simulator "$(SIMULATE)" --build $(CHECKS)/four_state_netlist$(1)
 
-check-flat-timing: $(TOP)/6_final.gds
-	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(TOP)/6_final.v --partition-netlist $(PIPE)/6_final.v \
-		--top-spef $(TOP)/6_final.spef --partition-spef $(PIPE)/6_final.spef --build $(CHECKS)/flat_timing
+check-flat-timing$(1): $(3)
+	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(2)/lpm_top/6_final.v --partition-netlist $(2)/lpm_pipe/6_final.v \
+		--top-spef $(2)/lpm_top/6_final.spef --partition-spef $(2)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing$(1)
+endef
+
+$(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base))
+$(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final))
+
+check-identity: $(TOP)/6_final.gds final-top
+	scripts/check_identity --base-top $(TOP)/6_final.def --final-top $(FINAL)/lpm_top/6_final.def \
+		--base-partition $(PIPE)/6_final.def --final-partition $(FINAL)/lpm_pipe/6_final.def \
+		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef
 
 include ci.mk

@@ -2,7 +2,8 @@
 
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
-CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
+CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final ci-flow \
+	ci-floorplan ci-equiv ci-early-pipe ci-early-top
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -30,6 +31,13 @@ ci-function-pipe:
 
 ci-function-top:
 	$(SIGNOFF) run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_function
+
+# the same on the final revision's patched copy of the RTL and bench
+ci-function-pipe-final: final-src
+	$(SIGNOFF) run signoff/lpm_pipe_final.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_pipe_final_function
+
+ci-function-top-final: final-src
+	$(SIGNOFF) run signoff/lpm_top_final.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_final_function
 
 # floorplan and scan targets of the placed partition
 ci-floorplan: ci-flow
