@@ -104,19 +104,30 @@ signoff-pipe-final: final-pipe $(PIPE)/6_final.gds
 signoff-top-final: final-top $(TOP)/6_final.gds
 	signoff run signoff/lpm_top_final.toml -j $(SIGNOFF_JOBS)
 
-# Every level of both revisions is signed off and every own check run, even after a failure, so that one run
-# shows all verdicts.
-SIGNOFF_STEPS := signoff-pipe signoff-top signoff-pipe-final signoff-top-final checks
+# Both revisions are built first, then the base and the final revision are signed off side by side, partition
+# before top, and the own checks run last. Every step runs even after a failure, each verdict is printed with
+# the command's last line, and the run fails at the end if any step failed.
+SIGNOFF_CHAINS := signoff-pipe,signoff-top signoff-pipe-final,signoff-top-final
+VERDICTS := $(BUILD)/verdicts
 
 signoff:
-	@mkdir -p $(BUILD); passed=0; failed=0; verdicts=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "== $$step"; \
-		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); verdicts="$$verdicts\npass  $$step"; \
-		else failed=$$((failed + 1)); verdicts="$$verdicts\nFAIL  $$step"; fi; \
+	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
+	-$(MAKE) --no-print-directory top-gds $(TOP_VIEW_FILES)
+	-$(MAKE) --no-print-directory final
+	@for chain in $(SIGNOFF_CHAINS); do \
+		( for step in $$(echo $$chain | tr , ' '); do \
+			if $(MAKE) --no-print-directory $$step > $(VERDICTS)/$$step.log 2>&1; then echo pass > $(VERDICTS)/$$step; \
+			else echo FAIL > $(VERDICTS)/$$step; fi; \
+		done ) & \
+	done; wait
+	@if $(MAKE) --no-print-directory checks > $(VERDICTS)/checks.log 2>&1; then echo pass > $(VERDICTS)/checks; \
+	else echo FAIL > $(VERDICTS)/checks; fi
+	@failed=0; for step in $$(echo $(SIGNOFF_CHAINS) | tr , ' ') checks; do \
+		verdict=$$(cat $(VERDICTS)/$$step 2>/dev/null || echo FAIL); \
+		test "$$verdict" = pass || failed=$$((failed + 1)); \
+		printf "%-5s %-20s %s\n" "$$verdict" $$step "$$(grep -E '^SIGNOFF|^checks:' $(VERDICTS)/$$step.log | tail -1)"; \
 	done; \
-	printf "$$verdicts\n" | tee $(BUILD)/signoff_verdicts.txt; \
-	echo "signoff: $$passed passed, $$failed failed" | tee -a $(BUILD)/signoff_verdicts.txt; \
+	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # own checks on the final levels of both revisions: floorplan and scan targets, scan shift, four-state reset,
