@@ -19,6 +19,16 @@ that surely completed to the last one pushed, because the specification lets a
 lookup taken during a command see the tables before or after it. Each pipe must
 also never go back to a table state older than one it has already shown.
 
+Every output is judged in every cycle, not only while its valid is high. While
+``cN_rsp_valid`` is low the response's tag, next hop and level must be zero, and
+while ``s_axi_bvalid`` or ``s_axi_rvalid`` is low the response outputs must hold
+the last response (OKAY and zero after an AXI reset). A core reset is timed to
+the edge. Counting the first ``clk`` edge that samples ``rst_n`` low as edge 1,
+responses due up to edge 3 must arrive, later ones of requests already taken
+must not, ``cN_req_ready`` must be low from edge 4, and the data outputs may
+show a dropped response at edge 4 only. Counting again from the first edge that
+samples ``rst_n`` high, pipe N's ready must first be high at edge 262 + N.
+
 ``clk`` runs at the period that ``+period_ns`` gives (1.0 ns) and ``axi_clk`` at
 exactly twice that, rising with every second ``clk`` edge. A watchdog ends a
 run that hangs, and the last line of a passing run is ``BENCH PASS``.
@@ -43,10 +53,12 @@ run that hangs, and the last line of a passing run is ``BENCH PASS``.
        after each reset ends; the first lookups after the clear, on tenant 255
        and bucket 255 (the clear's last rows), must miss; the first refusal
        after a core reset keeps its row and cause, for each of the 11 ways in
-       which the engine refuses
+       which the engine refuses; 14 core resets in all, the one at the start
+       included, each timed to the edge as above
    * - ``axi``
      - register map, SLVERR cases, ordering, back-pressure on B and R, AW and W
-       in different cycles, and pushes into a full buffer under full lookup load
+       in different cycles, pushes into a full buffer under full lookup load,
+       and response outputs held while their valid is low
    * - ``updates``
      - adds and deletes at every level, then 60 random commands, with every pipe
        busy in every cycle; prints ``lookups_lost_per_row`` and checks how the
@@ -78,50 +90,61 @@ each read goes to the next pipe in turn and every cluster loses the same
 lookups to write slots. No cluster may lose more than its even share (a quarter
 of all lookups lost) by more than 3. The turns alone allow three quarters of a
 lookup. A read that rides on a write slot also takes a turn but costs no lookup,
-so a quarter of those reads can add to one cluster's excess. The run has eight
-of them in the four-state simulator and nine in Verilator, counted at the engine
-in a probe outside the bench, which brings the bound to 3. The run fails if a
-cluster offers no request while the count runs, because an idle cluster takes
-reads out of turn. The four-state simulator pushes 125 commands in this run and
-Verilator 126, so their counts differ.
+so a quarter of those reads can add to one cluster's excess. The run has 103
+reads, 7 of them riding on write slots, counted at the engine by a probe outside
+the bench, which brings the bound to 3. The run fails if a cluster offers no
+request while the count runs, because an idle cluster takes reads out of turn.
 
-.. list-table:: Lookups lost per cluster in the ``updates`` run
+.. list-table:: Lookups lost per cluster in the ``updates`` run (117 commands)
    :header-rows: 1
 
    * - RTL
-     - simulator
      - cluster 0
      - cluster 1
      - cluster 2
      - cluster 3
      - even share
    * - as designed
-     - Verilator (``signoff run --only bench``)
-     - 1,235
-     - 1,235
-     - 1,234
-     - 1,233
-     - 1,234.25
-   * - as designed
-     - four-state simulator
-     - 1,146
-     - 1,141
-     - 1,145
-     - 1,143
-     - 1,143.75
-   * - a copy in which cluster 3 is never seen offering a request
-     - Verilator, built as the sign-off command builds it
-     - 1,411
-     - 1,411
-     - 1,411
-     - 1,503
-     - 1,434.00
+     - 1,657
+     - 1,656
+     - 1,658
+     - 1,657
+     - 1,657.00
+   * - mutant 20 of the sign-off draw, in which cluster 3 is never seen offering
+       a request
+     - 1,633
+     - 1,633
+     - 1,633
+     - 1,729
+     - 1,657.00
+
+The first row is the same in Verilator (``signoff run --only bench``) and in the
+four-state simulator. The second comes from the mutants check's own build of the
+bench, run with ``+signoff_mutant=20``.
 
 The bench runs in Verilator as the sign-off command builds it and in the
-four-state simulator. Before it was run on the RTL, each check was seen to fail
-on a faulty behavioural stand-in of the top (13 planted faults, such as a wrong
-tag, a latency of 9 cycles, the buffer surviving a core reset and AW taken
-without W).
+four-state simulator, and both must do exactly the same thing, so every run
+gives the same commands, lookups and figures in both. Three things in the bench
+keep it so. The clocks are two-state variables that start at 0, because a
+four-state clock that starts unknown gives a falling edge at time 0 that
+Verilator does not see. Tasks wait for an event that the pipes' step raises at
+each falling edge, rather than for the edge itself, because the order in which
+processes woken by one edge run is left open. And each random number is drawn
+by a statement of its own, because the order of the operands of a
+concatenation and of a call's arguments is left open too, and Verilator
+evaluates both arms of a ``?:`` whose arms call functions. Idle AXI payloads
+come from generators of their own, so that the test's numbers do not depend on
+how long the design takes to answer. Before these rules the ``updates`` run
+pushed 125 commands in the four-state simulator and 126 in Verilator.
+
+Before it was run on the RTL, each check was seen to fail on a faulty
+behavioural stand-in of the top (13 planted faults, such as a wrong tag, a
+latency of 9 cycles, the buffer surviving a core reset and AW taken without W).
+The checks of outputs while their valid is low and of the reset timing were seen
+to fail on copies of the RTL with one fault each (the response tag loaded while
+the lookup is invalid, the response valid without its reset, ready one cycle
+late after the clear, ``s_axi_rdata`` loaded in every cycle and ``s_axi_bresp``
+set once B is taken), all of which the bench passed before.
 
 Figures
 ~~~~~~~
@@ -147,46 +170,81 @@ Mutants
 ~~~~~~~
 
 The sign-off command's mutants check runs all twelve runs against mutants of the
-RTL. In ``signoff run signoff/lpm_top.toml --only bench,mutants`` the top's
-bench caught 26 of the 30 drawn over all modules against a bar of 26, and 18 of
-the 20 drawn in control logic against a bar of 14. The ``chunks`` offset case
-above was written for one of the 30, which it catches, and the even-share check
-in ``updates`` catches another (``lpm_top.sv`` line 282, pipe 3 never seen with
-a request offered), which had survived before that check was added. The check on
-the clear's last rows in ``resets`` was seen to fail on a copy of the RTL whose
-clear skipped rows 248 to 255, but it does not catch the mutant of the clear in
-the table below. The four survivors change nothing that the interface lets the
-ports show, for the reasons below, which come from reading the RTL and are not
-proved.
+RTL. In ``signoff run signoff/lpm_top.toml --only lock,design,bench,coverage,mutants``
+on the RTL with the 32 scan ports, the top's bench caught 25 of the 30 mutants
+drawn over all modules, against a bar of 26, and 18 of the 20 drawn in control
+logic, against a bar of 14. The same run on ``signoff/lpm_pipe.toml`` caught 27
+of 30 and 19 of 20 in the partition. The draw is the one made before the scan
+ports grew, number for number. The ``chunks`` offset case above was written for
+one of the 30, which it catches, and the even-share check in ``updates`` catches
+another (mutant 20, ``lpm_top.sv`` line 282), which had survived before that
+check was added.
 
-That count rests on the command's prover replacing a fifth mutant, a
-short-table length bit in ``lpm_short_table.sv`` line 99, as proved equivalent.
-It did so in five runs and then left the same mutant undecided in the five runs
-after them, one of those on the same RTL and bench, so those runs count it a
-survivor and read 25 of 30. The release run read 25, and the top's mutant row
-stays in the pending list.
+None of the five survivors changes a port in any cycle, the data outputs while
+their valid is low included, so no test can catch them, and the top stays one
+short of its bar on this draw. Mutant 26 is equivalent outright. The command's
+prover proved it in some runs and ran out of time in others, so the count reads
+26 or 25 by that alone. The other four change only state that no port shows,
+for the reasons below. These come from reading the RTL and are not proved. A
+simulation that ran the mutants check's netlist of each one beside the RTL, under
+all twelve runs from a start of zeros and of ones, and under the ``random`` runs
+with core and AXI resets at random times, saw no port differ in any cycle.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
-     - why no run sees it
-   * - ``lpm_update_engine.sv`` line 1305, the ``ST_PLAN`` match inverted for
-       ``child_next_hop``
-     - The register is then loaded in every other state from the command's
-       fields and flags, which hold still from the way lookup until the child
-       pass reads it, so it reads the same value.
-   * - ``lpm_update_bus.sv`` line 119, stage 3 address and data not loaded
+     - why no port changes
+   * - 2, ``lpm_update_engine.sv`` line 1305, the ``ST_PLAN`` match inverted
+       for ``child_next_hop``
+     - The register is read only in ``ST_CHILD``, into the child pass. The
+       mutant loads it in every state but ``ST_PLAN``, with the value that
+       ``ST_PLAN`` would give, from the command words, ``way_pivot`` and
+       ``refuse``. Three plans reach ``ST_CHILD``: a /16 add or delete over a
+       pivot, a /17 to /24 add over a pivot, and a /17 to /24 delete. From
+       ``ST_PLAN`` until then the words and ``way_pivot`` hold, because they
+       load only in ``ST_WORD0``, ``ST_WORD1`` and ``ST_CHUNK24``, and
+       ``refuse`` stays low. The one exception is a /16
+       delete, whose chunk's inherited length falls to 0 and raises ``refuse``
+       from the second ``ST_PASS`` cycle on. The register then keeps the 0 that
+       it loaded in the first ``ST_PASS`` cycle, which is what ``ST_PLAN``
+       gives. So it holds the same value in every ``ST_CHILD`` cycle.
+   * - 11, ``lpm_update_bus.sv`` line 119, stage 3 address and data not loaded
        during a core reset
-     - Pipe 3 reads those registers only with a slot, and every slot loads them.
-   * - ``lpm_clock_gate.sv`` line 9, level-32 chunk 14's table clocked on the
-       falling edge
-     - Its updates land half a cycle early, and the engine never reads a chunk
-       table in the cycle in which it changes.
-   * - ``lpm_update_engine.sv`` line 763, clear slot 247 flagged as the last
+     - Stage 3 keeps the last slot's addresses and data through the reset,
+       where the design takes what comes down the bus. Pipe 3 copies them in
+       the reset into its notice register, its slot registers of S0 to S4 and
+       the data fields of its short-table entries. Each of these is read only
+       under a flag that the reset clears (the notice's valid, the slot's write
+       and read flags, an entry's live bit), and the slot that sets a flag
+       loads its register with it. What differs is the address and data at
+       pipe 3's macros while their enables are low.
+   * - 16, ``lpm_clock_gate.sv`` line 9, level-32 chunk 14's table clocked on
+       the falling edge
+     - Chunk 14's record changes at the falling edge before the rising edge at
+       which it changes in the design, so only a register that samples it at
+       that rising edge could tell. An allocate, release or new inherited
+       length, asked for in ``ST_PLAN``, ``ST_PARENT_WAIT``, ``ST_AFTER`` or
+       ``ST_CHILD``, lands in the first ``ST_PASS`` cycle, in which the pass
+       sequencer is idle and nothing samples a chunk table. The own-route bits
+       change in ``P_COMPUTE`` of a level-32 pass, a cycle that sends no slot
+       and samples nothing that reads them. In a core reset everything sampled
+       is reset or loaded again before use.
+   * - 26, ``lpm_short_table.sv`` line 99, bit 0 of entry 25's length inverted
+       in one compare of pipe 0
+     - The compare drawn is the one of care bit 11, length greater than 3. For
+       a 4-bit length that is bit 3 or bit 2, which bit 0 does not reach.
+   * - 27, ``lpm_update_engine.sv`` line 763, clear slot 247 flagged as the last
        too
-     - The 256 clear slots run back to back and each holds the pipe's ready low,
-       so the ready still rises after slot 255.
+     - A pipe marks itself cleared when a flagged clear slot enters, but its
+       ready also needs a cycle without an incoming write slot. The engine
+       issues the 256 clear slots in 256 consecutive cycles, since nothing can
+       stall ``ST_CLEAR``, and the bus keeps them back to back, so slots 248 to
+       255 hold every pipe's ready low until slot 255 has passed, as before. A
+       core reset during the clear resets the mark in every pipe with the
+       engine. The check on the clear's last rows in ``resets`` failed on a copy
+       of the RTL whose clear skipped rows 248 to 255, and the exact edge of
+       the ready is now checked, but neither can tell this mutant.
 
 Reference model and update models
 ---------------------------------

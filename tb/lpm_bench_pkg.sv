@@ -14,13 +14,22 @@ package lpm_bench_pkg;
     localparam int LATE_LIMIT = LATENCY + 4;
     localparam int CLEAR_SLOTS = 256;
     localparam int CLEAR_LIMIT = 320;
+
+    // Core reset timing, in edges after the first one that samples rst_n low. The
+    // logic is reset RESET_ACTS edges after it, so a response due by then is still
+    // delivered, and the data outputs may show a dropped one at the edge after.
+    // Pipe N's ready is first high READY_AFTER_RESET + N edges after the first one
+    // that samples rst_n high.
+    localparam int RESET_ACTS = 2;
+    localparam int DROPPED_SHOWN = 3;
+    localparam int READY_AFTER_RESET = 261;
     localparam int AXI_WAIT_LIMIT = 2000;
     localparam int ERROR_LIMIT = 25;
 
     // Under full load the reads go to the pipes in turn, but a read that rides
     // on a write slot takes a turn too and costs no lookup. A cluster can then
     // lose one read slot more than its even share, plus a quarter of the riding
-    // reads. The updates run has eight or nine of those (counted at the engine),
+    // reads. The updates run has seven of those (counted at the engine),
     // so it allows three lookups.
     localparam int SHARE_MARGIN = 3;
 
@@ -56,7 +65,6 @@ package lpm_bench_pkg;
       logic          directed;
       logic          expect_valid;
       result_t       expected;
-      logic          optional;
       logic          outside;
       int            last;
       int            segments;
@@ -75,6 +83,9 @@ package lpm_bench_pkg;
     int           watchdog_edges;
     logic [31:0]  rng_test;
     logic [31:0]  rng_pipe [4];
+    logic [31:0]  rng_write;
+    logic [31:0]  rng_read;
+    event         stepped;
 
     // core and AXI reset tracking, in clk edges
     bit           core_pin_low;
@@ -124,6 +135,8 @@ package lpm_bench_pkg;
     logic [1:0]   b_last;
     logic         r_waiting;
     logic [33:0]  r_last;
+    logic [1:0]   b_shown;
+    logic [33:0]  r_shown;
     int           last_write_edge;
     int           read_issue_edge;
     int           read_done_edge;
@@ -165,7 +178,10 @@ package lpm_bench_pkg;
                        address[23:16], address[15:8], address[7:0]);
     endfunction
 
-    // random numbers, one generator per process so that runs repeat in any simulator
+    // Random numbers, one generator per process so that runs repeat in any simulator.
+    // The language leaves the order of the operands of a concatenation and of a call's
+    // arguments open, and Verilator evaluates both arms of a ?: whose arms call
+    // functions. So a statement draws at most one number, and never in an arm of ?:.
 
     function logic [31:0] xorshift(logic [31:0] state);
       state ^= state << 13;
@@ -188,17 +204,63 @@ package lpm_bench_pkg;
       return rng_pipe[pipe];
     endfunction
 
+    // idle AW, W and AR payloads, apart from the test's own numbers because
+    // the number of idle cycles depends on the design
+    function logic [31:0] random_write();
+      rng_write = xorshift(rng_write);
+      return rng_write;
+    endfunction
+
+    function logic [31:0] random_read();
+      rng_read = xorshift(rng_read);
+      return rng_read;
+    endfunction
+
+    function logic [127:0] random_words(int pipe);
+      logic [127:0] words;
+      for (int w = 3; w >= 0; w--)
+        if (pipe < 0)
+          words[32*w +: 32] = random_test();
+        else
+          words[32*w +: 32] = random_pipe(pipe);
+      return words;
+    endfunction
+
     function logic [127:0] v4(logic [31:0] key);
-      return {random_test(), random_test(), random_test(), key};
+      logic [127:0] address;
+      address = random_words(-1);
+      address[31:0] = key;
+      return address;
     endfunction
 
     function logic [127:0] v6(logic [31:0] root, logic [31:0] key);
-      return {root, key, random_test(), random_test()};
+      logic [127:0] address;
+      address = random_words(-1);
+      address[127:64] = {root, key};
+      return address;
+    endfunction
+
+    function logic [127:0] random_address(logic family, logic [31:0] root, logic [31:0] key);
+      if (family)
+        return v6(root, key);
+      return v4(key);
     endfunction
 
     // lookup pipes, judged at the falling edge before each sampling edge
 
+    // Tasks wait for the pipes' step rather than for the clock edge itself, so that
+    // the step always sees what a task did at the edge before and never what it does
+    // at this one. The order of processes woken by one edge is left open.
+    task next_edge();
+      @(stepped);
+    endtask
+
     function void falling_edge();
+      step_pipes();
+      -> stepped;
+    endfunction
+
+    function void step_pipes();
       if (running) begin
         if (vif.clk_edge >= watchdog_edges) begin
           $display("BENCH ERROR: watchdog expired at clk edge %0d in test %s", vif.clk_edge, test_name);
@@ -249,25 +311,31 @@ package lpm_bench_pkg;
       lookup = '0;
       count = (focus.size() > 0) ? focus.size() : model.route_list.size();
       if (count > 0 && int'(random_pipe(pipe) % 100) >= miss_percent) begin
-        route = (focus.size() > 0) ? focus[random_pipe(pipe) % count] : model.route_list[random_pipe(pipe) % count];
+        if (focus.size() > 0)
+          route = focus[random_pipe(pipe) % count];
+        else
+          route = model.route_list[random_pipe(pipe) % count];
         low = random_pipe(pipe);
         if (random_pipe(pipe) % 4 == 0)
           low = low & 32'h0000_00FF;
         key = route.key | (low & ~prefix_mask(int'(route.length)));
         lookup.tenant = route.tenant;
         lookup.family = route.family;
+        lookup.address = random_words(pipe);
         if (route.family) begin
-          lookup.address = {model.tenants[route.tenant].root, key, random_pipe(pipe), random_pipe(pipe)};
+          lookup.address[127:64] = {model.tenants[route.tenant].root, key};
           if (int'(random_pipe(pipe) % 100) < outside_percent)
             lookup.address[127:96] = random_pipe(pipe);
         end else begin
-          lookup.address = {random_pipe(pipe), random_pipe(pipe), random_pipe(pipe), key};
+          lookup.address[31:0] = key;
         end
       end else begin
-        lookup.tenant = (space_tenants.size() > 0 && random_pipe(pipe) % 2 == 0) ?
-                        space_tenants[random_pipe(pipe) % space_tenants.size()] : 8'(random_pipe(pipe));
+        if (space_tenants.size() > 0 && random_pipe(pipe) % 2 == 0)
+          lookup.tenant = space_tenants[random_pipe(pipe) % space_tenants.size()];
+        else
+          lookup.tenant = 8'(random_pipe(pipe));
         lookup.family = random_pipe(pipe) % 2 == 0;
-        lookup.address = {random_pipe(pipe), random_pipe(pipe), random_pipe(pipe), random_pipe(pipe)};
+        lookup.address = random_words(pipe);
         if (lookup.family && random_pipe(pipe) % 2 == 0)
           lookup.address[127:96] = model.tenants[lookup.tenant].root;
       end
@@ -299,7 +367,7 @@ package lpm_bench_pkg;
       end else begin
         vif.req_tenant[pipe] = 8'(random_pipe(pipe));
         vif.req_family[pipe] = random_pipe(pipe) % 2 == 0;
-        vif.req_addr[pipe] = {random_pipe(pipe), random_pipe(pipe), random_pipe(pipe), random_pipe(pipe)};
+        vif.req_addr[pipe] = random_words(pipe);
         vif.req_tag[pipe] = 8'(random_pipe(pipe));
       end
     endfunction
@@ -346,14 +414,18 @@ package lpm_bench_pkg;
       end
       while (in_flight[pipe].size() > 0 && edge_now - in_flight[pipe][0].accepted > LATE_LIMIT) begin
         request = in_flight[pipe].pop_front();
-        if (!request.optional)
-          bench_error($sformatf("no response for tag %0d taken at edge %0d (%s)", request.tag, request.accepted,
-                                request_text(pipe, request.tenant, request.family, request.address)));
+        bench_error($sformatf("no response for tag %0d taken at edge %0d (%s)", request.tag, request.accepted,
+                              request_text(pipe, request.tenant, request.family, request.address)));
         if (request.directed)
           directed_open[pipe]--;
       end
-      if (vif.rsp_valid[pipe] !== 1'b1)
+      if (vif.rsp_valid[pipe] !== 1'b1) begin
+        if ({vif.rsp_tag[pipe], vif.rsp_nexthop[pipe], vif.rsp_level[pipe]} !== '0 &&
+            edge_now != core_fall_edge + DROPPED_SHOWN)
+          bench_error($sformatf("pipe %0d rsp_valid low with tag %h, next hop %h, level %h",
+                                pipe, vif.rsp_tag[pipe], vif.rsp_nexthop[pipe], vif.rsp_level[pipe]));
         return;
+      end
       if (in_flight[pipe].size() == 0) begin
         bench_error($sformatf("pipe %0d response with tag %0d but no request in flight", pipe, vif.rsp_tag[pipe]));
         return;
@@ -429,17 +501,20 @@ package lpm_bench_pkg;
       end
       if (clearing[pipe]) begin
         if (core_pin_low) begin
-          if (edge_now >= core_fall_edge + 6 && vif.req_ready[pipe] === 1'b1)
+          if (edge_now > core_fall_edge + RESET_ACTS && vif.req_ready[pipe] === 1'b1)
             bench_error($sformatf("pipe %0d ready high during the core reset", pipe));
         end else if (vif.req_ready[pipe] === 1'b1) begin
-          if (edge_now < core_rise_edge + CLEAR_SLOTS)
-            bench_error($sformatf("pipe %0d ready rose %0d cycles after the core reset, before the table clear could pass",
-                                  pipe, edge_now - core_rise_edge));
+          if (edge_now != core_rise_edge + READY_AFTER_RESET + pipe)
+            bench_error($sformatf("pipe %0d ready rose at edge %0d after the core reset, expected %0d",
+                                  pipe, edge_now - core_rise_edge, READY_AFTER_RESET + pipe));
           clearing[pipe] = 1'b0;
           ready_rise[pipe] = edge_now;
           first_taken[pipe] = 0;
           if (edge_now > quiet_edge)
             quiet_edge = edge_now;
+        end else if (edge_now == core_rise_edge + READY_AFTER_RESET + pipe) begin
+          bench_error($sformatf("pipe %0d ready still low at edge %0d after the core reset", pipe,
+                                READY_AFTER_RESET + pipe));
         end else if (edge_now == core_rise_edge + CLEAR_LIMIT) begin
           bench_error($sformatf("pipe %0d ready still low %0d cycles after the core reset", pipe, CLEAR_LIMIT));
         end
@@ -455,10 +530,7 @@ package lpm_bench_pkg;
         for (int i = 0; i < in_flight[p].size(); i++) begin
           request_t request;
           request = in_flight[p][i];
-          if (request.accepted + LATENCY <= fall + 1) begin
-            kept.push_back(request);
-          end else if (request.accepted + LATENCY <= fall + 6) begin
-            request.optional = 1'b1;
+          if (request.accepted + LATENCY <= fall + RESET_ACTS) begin
             kept.push_back(request);
           end else if (request.directed) begin
             directed_open[p]--;
@@ -491,8 +563,22 @@ package lpm_bench_pkg;
         reads_open = 0;
         b_waiting = 1'b0;
         r_waiting = 1'b0;
+        b_shown = OKAY;
+        r_shown = '0;
         return;
       end
+
+      // response outputs hold the last response while their valid is low
+      if (vif.s_axi_bvalid)
+        b_shown = vif.s_axi_bresp;
+      else if (vif.s_axi_bresp !== b_shown)
+        bench_error($sformatf("s_axi_bresp %b while bvalid is low, the last response was %b", vif.s_axi_bresp, b_shown));
+      if (vif.s_axi_rvalid)
+        r_shown = {vif.s_axi_rresp, vif.s_axi_rdata};
+      else if ({vif.s_axi_rresp, vif.s_axi_rdata} !== r_shown)
+        bench_error($sformatf("s_axi_rresp %b and s_axi_rdata %h while rvalid is low, the last response was %b and %h",
+                              vif.s_axi_rresp, vif.s_axi_rdata, r_shown[33:32], r_shown[31:0]));
+
       aw_taken = vif.s_axi_awvalid && vif.s_axi_awready;
       w_taken = vif.s_axi_wvalid && vif.s_axi_wready;
       ar_taken = vif.s_axi_arvalid && vif.s_axi_arready;
@@ -533,13 +619,13 @@ package lpm_bench_pkg;
 
     task axi_drive_point();
       do
-        @(negedge vif.clk);
+        next_edge();
       while (vif.axi_clk !== 1'b1);
     endtask
 
     task axi_sample_point();
       do
-        @(negedge vif.clk);
+        next_edge();
       while (vif.axi_clk !== 1'b0);
     endtask
 
@@ -558,10 +644,19 @@ package lpm_bench_pkg;
         if (!at_once || cycle > 0)
           axi_drive_point();
         vif.s_axi_awvalid = !aw_done && cycle >= aw_delay;
-        vif.s_axi_awaddr = vif.s_axi_awvalid ? address : 12'(random_test());
         vif.s_axi_wvalid = !w_done && cycle >= w_delay;
-        vif.s_axi_wdata = vif.s_axi_wvalid ? data : random_test();
-        vif.s_axi_wstrb = vif.s_axi_wvalid ? strobe : 4'(random_test());
+        if (vif.s_axi_awvalid) begin
+          vif.s_axi_awaddr = address;
+        end else begin
+          vif.s_axi_awaddr = 12'(random_write());
+        end
+        if (vif.s_axi_wvalid) begin
+          vif.s_axi_wdata = data;
+          vif.s_axi_wstrb = strobe;
+        end else begin
+          vif.s_axi_wdata = random_write();
+          vif.s_axi_wstrb = 4'(random_write());
+        end
         axi_sample_point();
         if (vif.s_axi_awvalid && vif.s_axi_awready === 1'b1)
           aw_done = 1'b1;
@@ -625,7 +720,7 @@ package lpm_bench_pkg;
       hold = r_delay;
       axi_drive_point();
       vif.s_axi_arvalid = 1'b0;
-      vif.s_axi_araddr = 12'(random_test());
+      vif.s_axi_araddr = 12'(random_read());
       vif.s_axi_rready = (hold == 0);
       axi_sample_point();
       if (vif.s_axi_rvalid !== 1'b1)
@@ -834,7 +929,9 @@ package lpm_bench_pkg;
 
     task add_route(logic [7:0] tenant, logic family, int length, logic [31:0] key, logic [13:0] nexthop);
       logic [63:0] word;
-      word = route_word(OP_ADD, tenant, family, length, nexthop, key | (random_test() & ~prefix_mask(length)));
+      logic [31:0] low;
+      low = random_test() & ~prefix_mask(length);
+      word = route_word(OP_ADD, tenant, family, length, nexthop, key | low);
       write_holding(CMD0_LO, word[31:0]);
       reg_write(CMD0_HI, word[63:32]);
     endtask
@@ -846,6 +943,8 @@ package lpm_bench_pkg;
       logic        valid;
       int          cover_length;
       logic [13:0] cover_nexthop;
+      logic [13:0] ignored;
+      logic [31:0] low;
       model.cover_of(make_route(family, tenant, length, key), valid, cover_length, cover_nexthop);
       if (cover_mode == 1 && cover_length < 16)
         valid = 1'b0;
@@ -853,8 +952,9 @@ package lpm_bench_pkg;
         cover_length = 0;
         cover_nexthop = '0;
       end
-      word0 = route_word(OP_DELETE, tenant, family, length, 14'(random_test()),
-                         key | (random_test() & ~prefix_mask(length)));
+      ignored = 14'(random_test());
+      low = random_test() & ~prefix_mask(length);
+      word0 = route_word(OP_DELETE, tenant, family, length, ignored, key | low);
       word1 = cover_word(valid, cover_length, cover_nexthop);
       write_holding(CMD0_LO, word0[31:0]);
       reg_write(CMD0_HI, word0[63:32]);
@@ -910,14 +1010,14 @@ package lpm_bench_pkg;
     task expect_all(logic [7:0] tenant, logic family, logic [31:0] root, logic [31:0] key,
                     logic [2:0] level, logic [13:0] nexthop);
       for (int p = 0; p < 4; p++)
-        lookup(p, tenant, family, family ? v6(root, key) : v4(key), 1'b1, level, nexthop);
+        lookup(p, tenant, family, random_address(family, root, key), 1'b1, level, nexthop);
     endtask
 
     task wait_lookups();
       int cycles;
       cycles = 0;
       while (directed_open[0] + directed_open[1] + directed_open[2] + directed_open[3] > 0) begin
-        @(negedge vif.clk);
+        next_edge();
         cycles++;
         if (cycles > 5000) begin
           bench_error("directed lookups not answered");
@@ -928,7 +1028,7 @@ package lpm_bench_pkg;
 
     task idle_cycles(int count);
       repeat (count)
-        @(negedge vif.clk);
+        next_edge();
     endtask
 
     task traffic_on(int idle = 0);
@@ -956,12 +1056,12 @@ package lpm_bench_pkg;
     endfunction
 
     task core_reset_assert();
-      @(negedge vif.clk);
+      next_edge();
       core_reset_now();
     endtask
 
     task core_reset_release();
-      @(negedge vif.clk);
+      next_edge();
       vif.rst_n = 1'b1;
       core_pin_low = 1'b0;
       core_rise_edge = vif.clk_edge + 1;
@@ -984,7 +1084,7 @@ package lpm_bench_pkg;
     endfunction
 
     task axi_reset_assert();
-      @(negedge vif.clk);
+      next_edge();
       axi_reset_now();
     endtask
 
@@ -1002,7 +1102,7 @@ package lpm_bench_pkg;
       int cycles;
       cycles = 0;
       while (any_clearing()) begin
-        @(negedge vif.clk);
+        next_edge();
         cycles++;
         if (cycles > CLEAR_LIMIT + 50) begin
           bench_error("table clear did not end");
@@ -1074,6 +1174,7 @@ package lpm_bench_pkg;
       int          roll;
       int          length;
       logic [7:0]  third;
+      logic [15:0] group;
       tenant = space_tenants[below(space_tenants.size())];
       family = below(100) < space_v6_percent;
       roll = below(100);
@@ -1094,15 +1195,35 @@ package lpm_bench_pkg;
         3: third = 8'h80;
         default: third = 8'(random_test());
       endcase
-      return make_route(family, tenant, length, {space_groups[below(space_groups.size())], third, 8'(random_test())});
+      group = space_groups[below(space_groups.size())];
+      return make_route(family, tenant, length, {group, third, 8'(random_test())});
     endfunction
 
     task random_tenant_set();
-      logic [7:0] tenant;
+      logic [7:0]  tenant;
+      logic        root_valid;
+      logic [31:0] root;
+      logic        v4_valid;
+      logic [13:0] v4_nexthop;
+      logic        v6_valid;
+      logic [13:0] v6_nexthop;
       tenant = space_tenants[below(space_tenants.size())];
-      set_tenant(tenant, below(8) != 0, space_roots[below(space_roots.size())], below(4) != 0, 14'(random_test()),
-                 below(4) != 0, 14'(random_test()));
+      root_valid = below(8) != 0;
+      root = space_roots[below(space_roots.size())];
+      v4_valid = below(4) != 0;
+      v4_nexthop = 14'(random_test());
+      v6_valid = below(4) != 0;
+      v6_nexthop = 14'(random_test());
+      set_tenant(tenant, root_valid, root, v4_valid, v4_nexthop, v6_valid, v6_nexthop);
     endtask
+
+    // a raw first word: opcode, then 61 random bits
+    function logic [63:0] raw_word(logic [2:0] opcode);
+      logic [63:0] word;
+      word[63:32] = {opcode, 29'(random_test())};
+      word[31:0] = random_test();
+      return word;
+    endfunction
 
     task random_command();
       int     roll;
@@ -1126,16 +1247,19 @@ package lpm_bench_pkg;
           delete_route(route.tenant, route.family, int'(route.length), route.key);
       end else if (roll < 97) begin
         route = random_route();
-        if (below(2) == 0)
+        if (below(2) == 0) begin
           add_route(route.tenant, 1'b0, 0, route.key, 14'(random_test()));
-        else
-          add_route(route.tenant, route.family, 33 + below(31), route.key, 14'(random_test()));
+        end else begin
+          int length;
+          length = 33 + below(31);
+          add_route(route.tenant, route.family, length, route.key, 14'(random_test()));
+        end
       end else begin
         logic [2:0] opcode;
         opcode = 3'(below(5));
         if (opcode != 0)
           opcode = opcode + 3'd3;
-        push_raw({opcode, 29'(random_test()), random_test()}, '0);
+        push_raw(raw_word(opcode), '0);
       end
     endtask
 
@@ -1152,11 +1276,13 @@ package lpm_bench_pkg;
     endtask
 
     task fill_table(int routes, int batch = 10);
-      bit added;
-      int count;
+      route_t route;
+      bit     added;
+      int     count;
       count = 0;
       for (int attempt = 0; attempt < routes * 4 && count < routes; attempt++) begin
-        add_if_fits(random_route(), 14'(random_test()), added);
+        route = random_route();
+        add_if_fits(route, 14'(random_test()), added);
         if (added) begin
           count++;
           if (count % batch == 0)
@@ -1488,7 +1614,7 @@ package lpm_bench_pkg;
       add_route(1, 1'b0, 24, ip(10, 1, 7, 0), 120);
       word = route_word(OP_DELETE, 1, 1'b0, 24, 0, ip(10, 1, 7, 0));
       reg_write(CMD0_HI, word[63:32]);
-      @(negedge vif.clk);
+      next_edge();
       core_reset_now();
       axi_reset_now();
       idle_cycles(10);
@@ -1515,7 +1641,7 @@ package lpm_bench_pkg;
       wait_clear();
       set_tenant(3, 1'b1, 32'h2001_0db8, 1'b1, 14'd300, 1'b1, 14'd301);
       case (refusal)
-        0: push_raw({3'd0, 29'(random_test()), random_test()}, '0);
+        0: push_raw(raw_word(3'd0), '0);
         1: add_route(3, 1'b0, 0, ip(10, 0, 0, 0), 1);
         2: begin
           add_route(3, 1'b0, 8, ip(10, 0, 0, 0), 2);
@@ -2190,7 +2316,7 @@ package lpm_bench_pkg;
       for (int p = 0; p < 4; p++) begin
         logic [127:0] address;
         result_t      expected;
-        address = family ? v6(root, key) : v4(key);
+        address = random_address(family, root, key);
         expected = model.lookup(tenant, family, address);
         lookup(p, tenant, family, address, 1'b1, expected.level, expected.nexthop);
       end
@@ -2264,7 +2390,7 @@ package lpm_bench_pkg;
       causes = model.add_causes(route);
       if (!causes[cause])
         bench_error($sformatf("bench setup: route is not refused for cause %0d (causes %b)", cause, causes));
-      address = route.family ? v6(model.tenants[route.tenant].root, route.key) : v4(route.key);
+      address = random_address(route.family, model.tenants[route.tenant].root, route.key);
       previous = model.lookup(route.tenant, route.family, address);
       add_route(route.tenant, route.family, int'(route.length), route.key, 14'h3ABC);
       wait_idle();
@@ -2277,14 +2403,18 @@ package lpm_bench_pkg;
     task delete_routes(logic [7:0] tenant, int shortest, int longest, logic [15:0] first_group,
                        logic [15:0] last_group);
       route_t victims [$];
-      foreach (model.route_list[i]) begin
-        route_t route;
-        route = model.route_list[i];
-        if (route.tenant == tenant && int'(route.length) >= shortest && int'(route.length) <= longest &&
-            route.key[31:16] >= first_group && route.key[31:16] <= last_group)
-          victims.push_back(route);
-      end
-      victims.rsort(route) with (route.length);
+
+      // longest first, and in table order within a length, because a sort leaves
+      // the order of equal keys open
+      for (int length = longest; length >= shortest; length--)
+        foreach (model.route_list[i]) begin
+          route_t route;
+          route = model.route_list[i];
+          if (route.tenant == tenant && int'(route.length) == length &&
+              route.key[31:16] >= first_group && route.key[31:16] <= last_group)
+            victims.push_back(route);
+        end
+
       foreach (victims[i]) begin
         delete_route(victims[i].tenant, victims[i].family, int'(victims[i].length), victims[i].key, below(2));
         if (i % 6 == 5)
@@ -2630,9 +2760,21 @@ package lpm_bench_pkg;
 
       // tenant sets racing lookups
       traffic_on(0);
-      for (int i = 0; i < 12; i++)
-        set_tenant(tenants[i % 6], 1'(below(2)), (below(2) != 0) ? root : other, 1'(below(2)), 14'(random_test()),
-                   1'(below(2)), 14'(random_test()));
+      for (int i = 0; i < 12; i++) begin
+        logic        root_valid;
+        logic [31:0] moved_root;
+        logic        v4_valid;
+        logic [13:0] v4_nexthop;
+        logic        v6_valid;
+        logic [13:0] v6_nexthop;
+        root_valid = 1'(below(2));
+        moved_root = (below(2) != 0) ? root : other;
+        v4_valid = 1'(below(2));
+        v4_nexthop = 14'(random_test());
+        v6_valid = 1'(below(2));
+        v6_nexthop = 14'(random_test());
+        set_tenant(tenants[i % 6], root_valid, moved_root, v4_valid, v4_nexthop, v6_valid, v6_nexthop);
+      end
       wait_idle();
       traffic_off();
       wait_lookups();
@@ -2663,8 +2805,11 @@ package lpm_bench_pkg;
           wait_idle();
         if (below(30) == 0)
           check_error();
-        if (below(20) == 0)
-          idle_percent[below(4)] = below(60);
+        if (below(20) == 0) begin
+          int pipe;
+          pipe = below(4);
+          idle_percent[pipe] = below(60);
+        end
       end
       check_error();
       $display("random: %0d routes, %0d short entries, %0d and %0d chunks in use", model.route_list.size(),
@@ -2718,6 +2863,8 @@ package lpm_bench_pkg;
       b_last = '0;
       r_waiting = 1'b0;
       r_last = '0;
+      b_shown = OKAY;
+      r_shown = '0;
       last_write_edge = 0;
       read_issue_edge = 0;
       read_done_edge = 0;
@@ -2763,6 +2910,8 @@ package lpm_bench_pkg;
       void'($value$plusargs("test=%s", test_name));
       void'($value$plusargs("seed=%d", seed));
       rng_test = 32'h9E37_79B9 ^ 32'(seed);
+      rng_write = 32'h85EB_CA6B ^ 32'(seed);
+      rng_read = 32'hC2B2_AE35 ^ 32'(seed);
       for (int p = 0; p < 4; p++)
         rng_pipe[p] = 32'h2545_F491 + 32'(p * 7919) + 32'(seed * 104729);
       watchdog_edges = 60000;

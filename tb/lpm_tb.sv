@@ -6,8 +6,9 @@ module lpm_tb;
 
   import lpm_bench_pkg::*;
 
-  logic     clk;
-  logic     axi_clk;
+  // Two-state clocks start at 0, so that no simulator sees a falling edge at time 0.
+  bit       clk;
+  bit       axi_clk;
   real      period_ns;
   lpm_bench bench;
 
