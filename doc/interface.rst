@@ -44,8 +44,10 @@ Clocks and resets
      - scan chain outputs
 
 Both resets are sampled by two plain flip-flops in their own clock domain, so
-that both edges are synchronous. A reset takes effect two edges of its clock
-after the pin falls and ends two edges after the pin rises. A reset pulse must
+that both edges are synchronous. Number the rising edges of the reset's clock
+from the first one that samples the pin at its new level (edge 1). The logic
+behind a reset is reset at edge 3 after the pin falls and at every edge while
+the pin stays low, and it runs again from edge 3 after the pin rises. A reset pulse must
 last at least four cycles of its own clock. The two clocks must reach the pins
 with their common rising edges within 20 ps of each other (see the integration
 notes).
@@ -114,10 +116,16 @@ that edge, so the cluster samples it at the eighth rising edge. Responses of one
 pipe come back in request order, one per request, and a pipe never stalls once
 a request is taken. Address bits 63 to 32 are read by neither family.
 
+While ``cN_rsp_valid`` is low, ``cN_rsp_tag``, ``cN_rsp_nexthop`` and
+``cN_rsp_level`` are zero, except in the cycle sampled at edge 4 of a core
+reset, in which they may hold the first response that the reset dropped.
+
 ``cN_req_ready`` is low only in these cases:
 
-* during a core reset, and after it until the table clear has passed the pipe
-  (about 260 cycles);
+* from edge 4 of a core reset until the table clear has passed the pipe:
+  counting from the first edge that samples ``rst_n`` high as edge 1,
+  ``cN_req_ready`` is first high at edge 262 + N, and a request offered then is
+  taken at that edge;
 * for one cycle for each write slot that reaches the pipe;
 * for one cycle for a read slot sent to this pipe when the request port was busy
   in the cycle before (see `Read slots`_).
@@ -336,7 +344,10 @@ waiting, and ``s_axi_awready`` and ``s_axi_wready`` then rise together for that
 one cycle. ``s_axi_bvalid`` follows in the next cycle and stays high until
 ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is high and no read
 response is waiting. ``s_axi_rvalid`` follows in the next cycle and stays high
-until ``s_axi_rready``. Reads and writes are independent of each other. A write
+until ``s_axi_rready``. While ``s_axi_bvalid`` is low, ``s_axi_bresp`` keeps
+the last write response, and while ``s_axi_rvalid`` is low, ``s_axi_rresp`` and
+``s_axi_rdata`` keep the last read response. After an AXI reset they read OKAY
+and zero until the next response. Reads and writes are independent of each other. A write
 with ``s_axi_wstrb`` other than 4'hF, a write to a read-only register and any
 access to an unmapped address return SLVERR (2'b10) and change nothing.
 
@@ -409,7 +420,8 @@ Resets
    * - event
      - outcome
    * - core reset alone
-     - The pipes drop every lookup in flight (no response), hold
+     - Responses due at edge 3 or earlier are still delivered, and requests
+       taken up to edge 3 whose responses fall due later get none. The pipes hold
        ``cN_req_ready`` low and clear the short-prefix tables. The engine stops,
        the command buffer is emptied and a half-written command is dropped. After
        the reset ends, the engine clears the tenant directory, level 16 and both
