@@ -284,6 +284,79 @@ by ``scripts/self_test``.
    * - ``scripts/flat_timing``
      - both final netlists linked flat, the top's SPEF and the partition's SPEF
        under each ``u_pipeN``, in the functional, shift and capture modes at the
-       slow and fast corners with 5% OCV; fails on negative setup or hold slack
-       and on a partition register more than 30 ps from the top's mean clock
-       arrival
+       slow and fast corners with 5% OCV. It fails on negative setup or hold
+       slack and on a partition register more than 30 ps from the top's mean
+       clock arrival. It cannot run unless ``test_mode`` and ``scan_en`` hold the
+       mode's values at the top's ports and at their loads in every partition
+   * - ``scripts/check_identity``
+     - the two revisions against each other: die and rows of both levels, the
+       place and orientation of each partition, every pin of ``lpm_top`` and of
+       ``lpm_pipe`` (direction, use, layer, rectangle and edge), and the
+       partition abstract's size, origin and pins
+
+``make checks`` runs every script on both revisions, fifteen steps in all, and
+the identity check between them. The floorplan check holds the final revision's
+partition to a starting utilization of 49 to 59%, about 54% in the base outline.
+
+Shift and capture give the same figures at each corner, although the report
+shows ``scan_en`` held at 1 in shift and at 0 in capture. The two modes differ
+only in ``scan_en``, which reaches nothing but the SE pins of the scan
+flip-flops and clock gates. The kit's scan flip-flop has an unconditional setup
+and hold check on D and on SI besides those that depend on SE, so the constant
+disables only the dependent copies. Both modes therefore time the same D and SI
+paths against the same 10 ns clocks. Their worst setup path is the port-to-port
+path from ``axi_rst_n`` to ``s_axi_rvalid``, and at the slow corner the worst
+hold path in all three modes ends at a scan input. No mode times ``scan_en``
+itself to the SE pins, because every mode holds it constant, so the switch
+between shift and capture is left to the tester's timing.
+
+Final revision
+--------------
+
+The final revision's bench is a patch (``eco/final_bench.patch``) on the base's
+bench, applied with the RTL patch to a copy under ``build/final/src``. It keeps
+the twelve runs of the base, with the latency of 10 and the group commands
+accepted, and the sign-off command's limit of twelve runs puts each new part
+after a base run in the same simulation, through a ``+final=`` plusarg, each
+starting from its own core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - final part
+   * - ``workload``
+     - 16 groups and 32 group routes in the tables; at least 3.99 lookups per
+       cycle, with every response exactly 10 cycles late
+   * - ``levels``
+     - ``group_levels``: a group named from the short table (an IPv4 /8 and the
+       IPv6 root route) and from levels 16, 24 and 32 in both families, pushing
+       into chunks, replacement both ways, deletes with a group cover, chunk
+       release, and empty or never-set groups answering as a miss
+   * - ``vectors``
+     - the reference model's final vectors, 3,307 records with 1,891 hashed
+       lookups
+   * - ``resets``
+     - ``group_resets``: groups empty after a core reset in mid-traffic, kept
+       by an AXI reset alone, and a group set written in the first AXI cycle
+       after that reset taking effect
+   * - ``updates``
+     - ``rewrites``: 24 group sets under full load, each pipe's ready low for
+       exactly one cycle each and every request held to the group state at its
+       acceptance, then mixed route and group rewrites
+   * - ``review``
+     - ``sizes``: the interface's worked examples, sizes 0 to 16 at both ends of
+       every member's hash range, sizes 17 and 31 and a base past 16383 refused
+       with cause 8, changing nothing
+   * - ``tenants``
+     - ``spread``: 4,096 hashes for every size against the interim mapping, and
+       every hash for sizes 3 and 7
+
+Route rewrites under load are checked against a state between the last finished
+and the last pushed command, since the number of slots a route command sends is
+not fixed, so the snapshot rule is checked exactly only for group sets. Sizes
+other than 3 and 7 are not swept over all 65,536 hashes, group commands with
+reserved bits set are not tested (their outcome is not specified), and the
+partition's group row is seen only through the top. The mutants of the final
+top are the base's five survivors under new numbers; every mutant drawn in the
+final revision's own logic was caught.
