@@ -39,7 +39,7 @@ lpm_top,excepted_endpoints,2351
 lpm_top,exceptions,5
 lpm_top,hold_slack_ns,0.007825
 lpm_top,period_ns,1
-lpm_top,power_mw,15.626
+lpm_top,power_mw,176.39
 lpm_top,setup_slack_ns,0.072096
 lpm_top,synth_cells,17680
 lpm_top,timed_endpoints,34050
