@@ -75,7 +75,7 @@ define handoff
 				|| { tail -20 $(2)/$$level/logs/handoff_$$mode.log; exit 1; }; \
 			for corner in $(HANDOFF_CORNERS); do \
 				for check in setup hold; do \
-					report=$(BUILD)/signoff/$$level$(3)/timing/$$mode/$$corner/$$check.rpt; \
+					report=$(BUILD)/signoff/$${level}$(3)/timing/$$mode/$$corner/$$check.rpt; \
 					test -s $$report || { echo "handoff: no sign-off report $$report"; exit 1; }; \
 					cp $$report $(HANDOFF)/$(1)/timing/$${level}_$${mode}_$${corner}_$$check.rpt; \
 				done; \
