@@ -140,3 +140,13 @@ break. A figure the record does not give reads "not recorded".
      - not run
      - not recorded
      - 32 scan chains, longest top chain 643; a delay buffer at u_pipe1's clock pin; hold margin 5 ps
+   * - r13_release
+     - both revisions
+     - make signoff from a clean checkout, then --release
+     - +51.6 / +72.1 base, +36.7 / +68.9 final
+     - 0
+     - +10.2 / +7.8 base, +4.8 / +7.2 final
+     - not recorded
+     - 0 markers outside the stock classes
+     - 2,597.6 / 3,375.8 base, 2,902.6 / 3,393.2 final
+     - partitions SIGNOFF PASS; tops SIGNOFF OPEN on a tool row (mutants 25 of 30); own checks 15 of 15
