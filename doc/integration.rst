@@ -28,8 +28,8 @@ Test
 Scan has 32 chains on ``scan_in[31:0]`` and ``scan_out[31:0]``: chains 0 to 23
 run through the partitions (six each, pipe 0 first), 24 to 30 through the top's
 ``clk`` flip-flops and 31 through its ``axi_clk`` flip-flops. The longest chain
-holds 721 flip-flops in the base revision, so a pattern takes about 7.2 us at
-the 100 MHz shift clock. Both clocks run at 10 ns in the test modes, with
+holds 721 flip-flops in the base revision and 822 in the final revision, so a
+pattern takes about 7.2 us or 8.2 us at the 100 MHz shift clock. Both clocks run at 10 ns in the test modes, with
 ``test_mode`` at 1 and ``scan_en`` at 1 to shift and 0 to capture. The final
 revision keeps every pin.
 

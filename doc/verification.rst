@@ -183,8 +183,11 @@ check was added.
 None of the five survivors changes a port in any cycle, the data outputs while
 their valid is low included, so no test can catch them, and the top stays one
 short of its bar on this draw. Mutant 26 is equivalent outright. The command's
-prover proved it in some runs and ran out of time in others, so the count reads
-26 or 25 by that alone. The other four change only state that no port shows,
+prover proved it in five runs of the first pass, and in every run since its
+proof step has left an empty log, without even the command line that the
+step's other logs begin with, so the count reads 25 instead of 26 by that
+alone. The pending list keeps this as a fault of the command, with the release
+run's log lines (``runs/r13_release.rst``). The other four change only state that no port shows,
 for the reasons below. These come from reading the RTL and are not proved. A
 simulation that ran the mutants check's netlist of each one beside the RTL, under
 all twelve runs from a start of zeros and of ones, and under the ``random`` runs
