@@ -43,11 +43,13 @@ CELL_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLAT
 	$(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeregfile_128x64,$(PLATFORM)/lef/$(macro).lef)
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-# $(call inputs,FILES,WORDS): $@ holds the hash of FILES and WORDS and is rewritten only when that changes
+# $(call inputs,FILES,WORDS): $@ holds the hash of FILES and WORDS and is rewritten only when that changes.
+# The scratch file carries the shell's process number, so two makes that reach the same stage can't remove
+# each other's file.
 define inputs
 	@mkdir -p $(@D) $(@D)/logs $(@D)/reports
-	@{ sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2) $(TOOL_VERSIONS)'; } | sha256sum > $$new \
+		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "$(@F): inputs changed"; fi
 endef
 
 # $(call layout,LEVEL,SCRIPT,LOG,VARIABLES)
@@ -201,13 +203,17 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/gds.py
 		> $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; rm -f $@; exit 1; }
 	tail -2 $(TOP)/logs/6_final_gds.log
 
+# The views' constraints are the functional ones without the driving cells, which name the slow library, and
+# with scan_en free, so that the views carry its setup and hold checks for the scan modes.
+VIEW_SDC_DROP := set_driving_cell|set_case_analysis 0 .get_ports scan_en.
+
 # the routed partition's abstract and timing views for the top, each corner in a session of its own
 $(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
-	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,)
+	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
 
 $(VIEW_FILES) &: $(PIPE)/views.inputs
 	mkdir -p $(VIEWS)
-	grep -v set_driving_cell constraints/lpm_pipe/func.sdc > $(VIEWS)/func_view.sdc
+	grep -v -E '$(VIEW_SDC_DROP)' constraints/lpm_pipe/func.sdc > $(VIEWS)/func_view.sdc
 	for corner in fast typical slow; do \
 		$(call layout,lpm_pipe,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_pipe/views VIEW_SDC=$(OUT)/lpm_pipe/views/func_view.sdc); \
 	done
@@ -218,11 +224,11 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/lpm_top.lef $(TOP_VIEWS)/lpm_top_slow.lib $(TOP_V
 	$(TOP_VIEWS)/lpm_top_fast.lib
 
 $(TOP)/views.inputs: FORCE $(TOP)/6_final.odb $(VIEW_FILES)
-	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),)
+	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),$(VIEW_SDC_DROP))
 
 $(TOP_VIEW_FILES) &: $(TOP)/views.inputs
 	mkdir -p $(TOP_VIEWS)
-	grep -v set_driving_cell constraints/lpm_top/func.sdc > $(TOP_VIEWS)/func_view.sdc
+	grep -v -E '$(VIEW_SDC_DROP)' constraints/lpm_top/func.sdc > $(TOP_VIEWS)/func_view.sdc
 	for corner in fast typical slow; do \
 		$(call layout,lpm_top,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_top/views \
 			VIEW_SDC=$(OUT)/lpm_top/views/func_view.sdc $(call level_env,lpm_top)); \
