@@ -88,32 +88,58 @@ endef
 
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
+SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final
+.PHONY: $(SIGNOFF_RUNS)
 
 signoff-pipe-quick: $(PIPE)/6_final.gds
 	signoff run signoff/lpm_pipe.toml --only slack,electrical,clocks --out $(BUILD)/signoff_pipe_quick
 
 signoff-pipe: $(PIPE)/6_final.gds
-	signoff run signoff/lpm_pipe.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory signoff-run-pipe
 
 signoff-top: $(TOP)/6_final.gds $(VIEW_FILES)
-	signoff run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory signoff-run-top
 
 signoff-pipe-final: final-pipe $(PIPE)/6_final.gds
-	signoff run signoff/lpm_pipe_final.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory signoff-run-pipe-final
 
 signoff-top-final: final-top $(TOP)/6_final.gds
+	$(MAKE) --no-print-directory signoff-run-top-final
+
+# the command alone, on what is built
+signoff-run-pipe:
+	signoff run signoff/lpm_pipe.toml -j $(SIGNOFF_JOBS)
+
+signoff-run-top:
+	signoff run signoff/lpm_top.toml -j $(SIGNOFF_JOBS)
+
+signoff-run-pipe-final:
+	signoff run signoff/lpm_pipe_final.toml -j $(SIGNOFF_JOBS)
+
+signoff-run-top-final:
 	signoff run signoff/lpm_top_final.toml -j $(SIGNOFF_JOBS)
 
-# Both revisions are built first, then the base and the final revision are signed off side by side, partition
-# before top, and the own checks run last. Every step runs even after a failure, each verdict is printed with
-# the command's last line, and the run fails at the end if any step failed.
-SIGNOFF_CHAINS := signoff-pipe,signoff-top signoff-pipe-final,signoff-top-final
+# Both revisions are built first, one after the other, and each build is a step of its own in the summary.
+# The base and the final revision are then signed off side by side, partition before top, and the own checks
+# run last. The chains can't collide: their steps are the signoff-run targets, which have no prerequisites,
+# so no make in them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step
+# runs even after a failure, each verdict is printed with the command's last line, and the run fails at the
+# end if any step failed.
+BUILD_STEPS := build-base build-final
+SIGNOFF_CHAINS := signoff-run-pipe,signoff-run-top signoff-run-pipe-final,signoff-run-top-final
 VERDICTS := $(BUILD)/verdicts
+.PHONY: $(BUILD_STEPS)
+
+build-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
+
+build-final: final
 
 signoff:
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
-	-$(MAKE) --no-print-directory top-gds $(TOP_VIEW_FILES)
-	-$(MAKE) --no-print-directory final
+	@for step in $(BUILD_STEPS); do \
+		if $(MAKE) --no-print-directory $$step > $(VERDICTS)/$$step.log 2>&1; then echo pass > $(VERDICTS)/$$step; \
+		else echo FAIL > $(VERDICTS)/$$step; tail -5 $(VERDICTS)/$$step.log; fi; \
+	done
 	@for chain in $(SIGNOFF_CHAINS); do \
 		( for step in $$(echo $$chain | tr , ' '); do \
 			if $(MAKE) --no-print-directory $$step > $(VERDICTS)/$$step.log 2>&1; then echo pass > $(VERDICTS)/$$step; \
@@ -122,19 +148,22 @@ signoff:
 	done; wait
 	@if $(MAKE) --no-print-directory checks > $(VERDICTS)/checks.log 2>&1; then echo pass > $(VERDICTS)/checks; \
 	else echo FAIL > $(VERDICTS)/checks; fi
-	@failed=0; for step in $$(echo $(SIGNOFF_CHAINS) | tr , ' ') checks; do \
+	@failed=0; for step in $(BUILD_STEPS) $$(echo $(SIGNOFF_CHAINS) | tr , ' ') checks; do \
 		verdict=$$(cat $(VERDICTS)/$$step 2>/dev/null || echo FAIL); \
 		test "$$verdict" = pass || failed=$$((failed + 1)); \
-		printf "%-5s %-20s %s\n" "$$verdict" $$step "$$(grep -E '^SIGNOFF|^checks:' $(VERDICTS)/$$step.log | tail -1)"; \
+		summary=$$(grep -E '^SIGNOFF|^checks:' $(VERDICTS)/$$step.log | tail -1); \
+		test -n "$$summary" || test "$$verdict" = pass || summary=$$(grep -v '^make' $(VERDICTS)/$$step.log | tail -1); \
+		printf "%-5s %-23s %s\n" "$$verdict" $$step "$$summary"; \
 	done; \
 	echo "signoff: $$failed steps failed"; \
 	test $$failed -eq 0
 
 # own checks on the final levels of both revisions: floorplan and scan targets, scan shift, four-state reset,
-# flat timing, and the identity of the two revisions' outline, placements and pins
+# flat timing, the proof of the short table's equivalent mutant, and the identity of the two revisions'
+# outline, placements and pins
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
-	check-four-state-netlist check-flat-timing
+	check-four-state-netlist check-flat-timing check-mutant-proof
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity
 .PHONY: checks $(CHECK_STEPS)
 
@@ -171,6 +200,11 @@ check-four-state-rtl$(1): $(if $(1),final-src)
 check-four-state-netlist$(1): $(3)
 	scripts/four_state --design $(4) --netlist $(2)/lpm_top/6_final.v --netlist $(2)/lpm_pipe/6_final.v \
 		--simulator "$(SIMULATE)" --build $(CHECKS)/four_state_netlist$(1)
+
+# the equivalent mutant of the short table's length compare, which the sign-off's prover leaves undecided
+check-mutant-proof$(1): $(if $(1),final-src)
+	tools/mutant_proof.sh --build $(CHECKS)/mutant_proof$(1) $(if $(1),--sources $(FINAL_SRC)) \
+		tests/cases/checks/short_table_length_bit0.patch
 
 check-flat-timing$(1): $(3)
 	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(2)/lpm_top/6_final.v --partition-netlist $(2)/lpm_pipe/6_final.v \
