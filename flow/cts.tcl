@@ -84,6 +84,10 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 }
 report_clock_latency -digits 1 > $::env(REPORTS)/4_cts.latency_before_repair.rpt
 
+# scan-enable tree
+# The margin covers the routed wires and the sign-off extraction, which the ECO round checks again.
+delay_scan_enable 15 1
+
 # repair at both corners
 repair_limits
 repair_timing -setup -setup_margin $setup_margin

@@ -29,8 +29,10 @@ foreach scene [sta::scenes] {
   }
 }
 
+set scan_enable_misses [expr {[scan_enable_hold] < $hold_margin}]
+
 # Repair sees the extracted wires of the routed design; new cells and the nets they cut are routed again.
-if {$setup_misses || $hold_misses || $limit_misses} {
+if {$setup_misses || $hold_misses || $limit_misses || $scan_enable_misses} {
   set before [llength [[ord::get_db_block] getInsts]]
   remove_fillers
   set fillers_removed [expr {$before - [llength [[ord::get_db_block] getInsts]]}]
@@ -46,6 +48,9 @@ if {$setup_misses || $hold_misses || $limit_misses} {
     repair_timing -hold -hold_margin $hold_margin
     set_dont_use $hold_cells
   }
+  if {$scan_enable_misses} {
+    delay_scan_enable $hold_margin 0
+  }
   detailed_placement
   global_route -end_incremental
   set cells_added [expr {[llength [[ord::get_db_block] getInsts]] - $before + $fillers_removed}]
@@ -54,7 +59,7 @@ if {$setup_misses || $hold_misses || $limit_misses} {
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
-  puts "eco: repaired $limit_misses slew and load misses, setup at $setup_misses and hold at $hold_misses corners, $cells_added cells added"
+  puts "eco: repaired $limit_misses slew and load misses, setup at $setup_misses and hold at $hold_misses corners, scan enable hold $scan_enable_misses, $cells_added cells added"
 } else {
   puts "eco: both corners meet their margins, nothing to mend"
 }
@@ -66,6 +71,7 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog $::env(RESULTS)/6_final.v
 
 read_extracted_parasitics 6_final
+puts [format "eco: scan enable worst hold %.1f ps" [scan_enable_hold]]
 report_timing_by_corner 6_final
 report_clock_arrivals 6_final
 report_macro_clocks 6_final

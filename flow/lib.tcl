@@ -231,3 +231,57 @@ proc repair_limits {} {
   repair_design
   hold_test_controls
 }
+
+# Worst hold slack, in ps, at the loads of scan_en's tree with scan_en free, over every scene: the SE pins of
+# the scan flip-flops and clock gates, and at the top each partition's scan_en pin.
+proc scan_enable_hold {} {
+  set loads [get_pins -hierarchical */SE]
+  foreach partition [get_cells -quiet -filter "ref_name == lpm_pipe" *] {
+    lappend loads [get_pins [get_name $partition]/scan_en]
+  }
+  unset_case_analysis [get_ports scan_en]
+  set worst 1e30
+  foreach pin $loads {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  set_case_analysis 0 [get_ports scan_en]
+  if {$worst >= 1e29} {
+    error "scan_enable_hold: none of the [llength $loads] loads of scan_en has a hold check"
+  }
+  return $worst
+}
+
+# Shift mode lets scan_en change as early as the registers' mean clock arrival, so the loads that hang near
+# its port would see it ahead of their own clock edge. The port therefore drives a chain of hold buffers
+# ahead of the tree, one more each round, until every load meets hold by the margin at both corners.
+# ESTIMATE 0 keeps the routed database's extracted parasitics, and the short nets at the port go without.
+proc delay_scan_enable {margin estimate} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm scan_en]
+  lassign [$port getFirstPinLocation] found x y
+  set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
+  set index 0
+  while {[$block findInst scan_en_delay_$index] ne "NULL"} {
+    incr index
+  }
+  set count 0
+  set worst [scan_enable_hold]
+  puts [format "scan enable: worst hold %.1f ps before, margin %.1f" $worst $margin]
+  unset_dont_use HB3xp67_ASAP7_75t_R
+  while {$worst < $margin && $count < 12} {
+    insert_buffer -net [$port getNet] -buffer_cell HB3xp67_ASAP7_75t_R -location $location \
+      -buffer_name scan_en_delay_$index -net_name scan_en_delay_$index
+    incr index
+    incr count
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set worst [scan_enable_hold]
+  }
+  set_dont_use HB3xp67_ASAP7_75t_R
+  puts [format "scan enable: %d hold buffers at the port, worst hold %.1f ps" $count $worst]
+  return $count
+}

@@ -90,6 +90,41 @@ set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram_256x64 */fakeram7_128
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
+# scan-enable tree, where the mode leaves scan_en free: setup, hold and slew at every SE pin of the scan
+# flip-flops and clock gates, in ps, each with its worst pin
+if {[sta::pin_sim_logic_value [sta::find_pin scan_en]] eq "X"} {
+  set loads [get_pins -hierarchical */SE]
+  set timed 0
+  set worst [dict create setup {1e30 none} hold {1e30 none} slew {-1 none}]
+  foreach pin $loads {
+    set name [get_full_name $pin]
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $setup] || ![string is double -strict $hold] || abs($setup) > 1e20} {
+      continue
+    }
+    incr timed
+    if {$setup < [lindex [dict get $worst setup] 0]} {
+      dict set worst setup [list $setup $name]
+    }
+    if {$hold < [lindex [dict get $worst hold] 0]} {
+      dict set worst hold [list $hold $name]
+    }
+    if {$slew > [lindex [dict get $worst slew] 0]} {
+      dict set worst slew [list $slew $name]
+    }
+  }
+  lassign [dict get $worst setup] setup setup_pin
+  lassign [dict get $worst hold] hold hold_pin
+  lassign [dict get $worst slew] slew slew_pin
+  puts $report [format "scan_enable loads %d timed %d setup %.1f hold %.1f slew %.1f at %s %s %s" [llength $loads] \
+    $timed $setup $hold $slew $setup_pin $hold_pin $slew_pin]
+  if {$timed} {
+    report_checks -path_delay min -to [get_pins $hold_pin] -fields {slew cap fanout} -digits 1 > $::env(FLAT_PATHS).scan_enable.rpt
+  }
+}
+
 # setup and hold, in ps, with the worst path of each
 foreach {side check} {max setup min hold} {
   set ends [find_timing_paths -path_delay $side -group_path_count 1 -sort_by_slack]

@@ -28,8 +28,11 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # test controls
 # Scan modes: test_mode is 1 throughout and bypasses the reset synchronizers.
 set_case_analysis 1 [get_ports test_mode]
-# Scan modes: scan_en is 1 while shifting and 0 for the capture cycle.
-set_case_analysis $scan_shift [get_ports scan_en]
+# Capture holds scan_en at 0. Shift leaves it free, so that its tree is timed into every SE pin at the
+# scan clock against the port's budget below.
+if {!$scan_shift} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # port drive and load
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -7,4 +7,6 @@ set_input_delay -clock clk -min 100 [get_ports in_data]
 set_output_delay -clock clk -max 3000 [get_ports out_data]
 set_output_delay -clock clk -min 0 [get_ports out_data]
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis $scan_shift [get_ports scan_en]
+if {!$scan_shift} {
+  set_case_analysis 0 [get_ports scan_en]
+}
