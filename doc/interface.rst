@@ -785,8 +785,13 @@ Opcodes 4 and 5 are accepted in the final revision. Both are one word.
    * - 31:0
      - key; bits below the key length are ignored
 
-All other bits of both commands are zero. The group of a group route add stands
-where a route add has the low bits of its next hop.
+The group of a group route add stands where a route add has the low bits of its
+next hop. All other bits of both commands are reserved and should be written as
+zero. The engine does not read them, so a group set or group route add with
+reserved bits set is accepted or refused, and changes the group table and the
+routes, as the same command with those bits clear would. For example,
+64'h9FFF_FFF5_FFE3_C3E8, a group set with every reserved bit at 1, gives group 5
+base 1000 and size 3, as 64'h8000_0005_0003_03E8 does.
 
 .. list-table:: Second word of a route delete, final revision
    :header-rows: 1

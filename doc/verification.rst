@@ -350,16 +350,26 @@ starting from its own core reset.
    * - ``review``
      - ``sizes``: the interface's worked examples, sizes 0 to 16 at both ends of
        every member's hash range, sizes 17 and 31 and a base past 16383 refused
-       with cause 8, changing nothing
+       with cause 8, changing nothing, then two group sets and two group route
+       adds with every reserved bit at 1 (the interface's example among them)
+       taken, and one of each refused for its fields (size 17, key length 33),
+       checked by the error register and by lookups of every group route in
+       the part
    * - ``tenants``
      - ``spread``: 4,096 hashes for every size against the interim mapping, and
        every hash for sizes 3 and 7
 
 Route rewrites under load are checked against a state between the last finished
 and the last pushed command, since the number of slots a route command sends is
-not fixed, so the snapshot rule is checked exactly only for group sets. Sizes
-other than 3 and 7 are not swept over all 65,536 hashes, group commands with
-reserved bits set are not tested (their outcome is not specified), and the
-partition's group row is seen only through the top. The mutants of the final
-top are the base's five survivors under new numbers; every mutant drawn in the
-final revision's own logic was caught.
+not fixed, so the snapshot rule is checked exactly only for group sets. The
+bench sweeps all 65,536 hashes for sizes 3 and 7 only. The reference model's
+tests check every size from 1 to 16 over every hash against the mapping and the
+interface's worked examples, size 0 over every hash, and every size from 17 to
+31 refused, but they run the model's own lookup and not the RTL. The ``sizes``
+part sets every reserved bit of a group command at once, never one bit alone.
+The raw commands of the ``axi`` and ``random`` runs keep their random reserved
+bits, but only a few of them are group commands. Reserved bits of a tenant set
+and of a route delete's second word are never set by the bench, and their
+outcome is not specified. The partition's group row is seen only through the
+top. The mutants of the final top are the base's five survivors under new
+numbers; every mutant drawn in the final revision's own logic was caught.

@@ -458,6 +458,55 @@ def test_member_spread_over_every_hash(ecmp, size):
         assert counts == {base: HASHES}
 
 
+# members that the interface's worked examples give, by size and hash
+WORKED_MEMBERS = {
+    3: {0x0000: 0, 0x5555: 0, 0x5556: 1, 0xAAAA: 1, 0xAAAB: 2, 0xFFFF: 2},
+    4: {0xC000: 3},
+}
+
+
+@pytest.mark.parametrize("size", range(1, lpm.MAX_GROUP_SIZE + 1))
+def test_every_size_against_every_hash(ecmp, size):
+    base = lpm.NEXT_HOPS - size
+    assert group_set(ecmp, 6, base, size) == 0
+    assert group4(ecmp, "10.1.2.0/24", 6) == 0
+    address = ipv4("10.1.2.9")
+    results = [ecmp.lookup(3, 0, address, flow_hash) for flow_hash in range(HASHES)]
+    assert results == [(lpm.LEVEL_24, base + ((flow_hash * size) >> 16)) for flow_hash in range(HASHES)]
+
+    members = [hop - base for _, hop in results]
+    for flow_hash, member in WORKED_MEMBERS.get(size, {}).items():
+        assert members[flow_hash] == member
+    if size == 1:
+        assert set(members) == {0}
+    if size == 3:
+        assert collections.Counter(members) == {0: 21846, 1: 21845, 2: 21845}
+    if size == 16:
+        assert members == [flow_hash >> 12 for flow_hash in range(HASHES)]
+    assert results[-1] == (lpm.LEVEL_24, 16383)
+
+
+def test_empty_group_misses_for_every_hash(ecmp):
+    ecmp.push(list(lpm.tenant_set_words(3, ipv4_default=0x44)))
+    assert group4(ecmp, "10.1.2.0/24", 6) == 0
+    assert group_set(ecmp, 6, 16383, 0) == 0
+    address = ipv4("10.1.2.9")
+    assert {ecmp.lookup(3, 0, address, flow_hash) for flow_hash in range(HASHES)} == {(lpm.LEVEL_MISS, 0)}
+    assert look4(ecmp, "10.1.3.9") == (lpm.LEVEL_DEFAULT, 0x44)
+
+
+def test_every_size_above_16_refused(ecmp):
+    assert group_set(ecmp, 6, 700, 5) == 0
+    assert group4(ecmp, "10.1.2.0/24", 6) == 0
+    row = ecmp.next_row
+    for size in range(lpm.MAX_GROUP_SIZE + 1, 32):
+        assert group_set(ecmp, 6, 0, size) == lpm.CAUSE_GROUP_RANGE
+        assert (ecmp.group_base[6], ecmp.group_size[6]) == (700, 5)
+        for flow_hash in (0x0000, 0x3333, 0x3334, 0xFFFF):
+            assert look4(ecmp, "10.1.2.9", flow_hash=flow_hash) == (lpm.LEVEL_24, 700 + flow_hash * 5 // HASHES)
+    assert ecmp.error_register == error_value(15, row, lpm.CAUSE_GROUP_RANGE)
+
+
 @pytest.mark.parametrize("base, size, accepted", [
     (16380, 4, True),
     (16380, 5, False),
@@ -657,6 +706,41 @@ def test_group_commands_take_one_word(ecmp):
     assert ecmp.write_command(lpm.group_route_add_word(3, 0, 24, ipv4("10.1.2.0"), 5)) == lpm.OKAY
     assert ecmp.next_row == 2
     assert look4(ecmp, "10.1.2.9", flow_hash=0xFFFF) == (lpm.LEVEL_24, 1002)
+
+
+# every bit outside the fields of each group command
+GROUP_SET_RESERVED = ((1 << 64) - 1) ^ ((0x7 << 61) | (0xF << 32) | (0x1F << 16) | 0x3FFF)
+GROUP_ROUTE_RESERVED = 0x3FF << 36
+
+
+def test_reserved_bits_of_group_commands_ignored():
+    clean = lpm.LpmModel(ecmp=True)
+    reserved = lpm.LpmModel(ecmp=True)
+    assert lpm.group_set_word(5, 1000, 3) | GROUP_SET_RESERVED == 0x9FFF_FFF5_FFE3_C3E8
+    commands = [
+        (lpm.group_set_word(5, 1000, 3), GROUP_SET_RESERVED, 0),
+        (lpm.group_set_word(12, 16380, 4), GROUP_SET_RESERVED, 0),
+        (lpm.group_set_word(12, 100, 17), GROUP_SET_RESERVED, lpm.CAUSE_GROUP_RANGE),
+        (lpm.group_set_word(13, 16383, 2), GROUP_SET_RESERVED, lpm.CAUSE_GROUP_RANGE),
+        (lpm.group_route_add_word(7, 0, 24, ipv4("10.1.2.0"), 5), GROUP_ROUTE_RESERVED, 0),
+        (lpm.route_add_word(7, 0, 32, ipv4("10.1.2.3"), 0x33), 0, 0),
+        (lpm.group_route_add_word(7, 0, 32, ipv4("10.1.2.3"), 12), GROUP_ROUTE_RESERVED, 0),
+        (lpm.group_route_add_word(7, 0, 33, ipv4("10.1.3.0"), 12), GROUP_ROUTE_RESERVED, lpm.CAUSE_LENGTH),
+        (lpm.group_route_add_word(7, 0, 0, 0, 12), GROUP_ROUTE_RESERVED, lpm.CAUSE_LENGTH),
+    ]
+    for word, bits, cause in commands:
+        assert clean.push([word]) == cause
+        assert reserved.write_command(word | bits) == lpm.OKAY
+        assert reserved.last_cause == cause
+
+    assert (reserved.group_base, reserved.group_size) == (clean.group_base, clean.group_size)
+    assert reserved.routes == clean.routes
+    assert reserved.error_register == clean.error_register == error_value(4, 2, lpm.CAUSE_GROUP_RANGE)
+    for text in ("10.1.2.9", "10.1.2.3", "10.1.3.9"):
+        for flow_hash in (0x0000, 0x3FFF, 0x5556, 0xC000, 0xFFFF):
+            assert look4(reserved, text, 7, flow_hash) == look4(clean, text, 7, flow_hash)
+    assert look4(reserved, "10.1.2.9", 7, 0x5556) == (lpm.LEVEL_24, 1001)
+    assert look4(reserved, "10.1.2.3", 7, 0xC000) == (lpm.LEVEL_32, 16383)
 
 
 @pytest.mark.parametrize("word, cause", [
