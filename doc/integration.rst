@@ -33,6 +33,14 @@ pattern takes about 7.2 us or 8.2 us at the 100 MHz shift clock. Both clocks run
 ``test_mode`` at 1 and ``scan_en`` at 1 to shift and 0 to capture. The final
 revision keeps every pin.
 
+``scan_en`` is timed like the other scan ports. The tester must change it no
+earlier than the registers' mean arrival of the ``clk`` edge that ends a cycle,
+and it must settle at the top's pin within 3.0 ns of that arrival, that is at
+least 7.0 ns before the next shift edge. The constraints of the shift mode
+(``constraints/lpm_top/shift.sdc``) state this as the pin's input delay, and the
+top's Liberty views carry the pin's setup and hold checks for the chip's own
+timing.
+
 Resets
 ------
 

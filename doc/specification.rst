@@ -224,6 +224,13 @@ flip-flops, and no chain of the top's own may be longer than the partition's
 longest. The pins are fixed from here on, and the final revision keeps them.
 Shift runs at 100 MHz.
 
+The shift mode leaves ``scan_en`` free, so its tree is timed from the pin into
+every SE pin of the scan flip-flops and clock gates, setup and hold, at SS and
+FF, at both levels and flat. It takes the scan ports' budget of 3.0 ns outside.
+The registers nearest the pin would otherwise see it change ahead of their own
+clock edge, so each level's pin first drives a chain of hold buffers ahead of
+the tree. Capture holds ``scan_en`` at 0 and functional mode at 0.
+
 .. list-table::
    :header-rows: 1
 
@@ -239,7 +246,7 @@ Shift runs at 100 MHz.
      - 2.0 ns
    * - shift
      - 1
-     - 1
+     - 1, timed as free
      - 10 ns
      - 10 ns
    * - capture

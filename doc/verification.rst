@@ -182,16 +182,21 @@ check was added.
 
 None of the five survivors changes a port in any cycle, the data outputs while
 their valid is low included, so no test can catch them, and the top stays one
-short of its bar on this draw. Mutant 26 is equivalent outright. The command's
-prover proved it in five runs of the first pass, and in every run since its
-proof step has left an empty log, without even the command line that the
-step's other logs begin with, so the count reads 25 instead of 26 by that
-alone. The pending list keeps this as a fault of the command, with the release
-run's log lines (``runs/r13_release.rst``). The other four change only state that no port shows,
-for the reasons below. These come from reading the RTL and are not proved. A
-simulation that ran the mutants check's netlist of each one beside the RTL, under
-all twelve runs from a start of zeros and of ones, and under the ``random`` runs
-with core and AXI resets at random times, saw no port differ in any cycle.
+short of its bar on this draw. Mutant 26 is equivalent outright, and the
+command's prover can't decide it on the whole top within its own limits. A
+survivor gets a second proof step (``dprove`` after ABC's correspondence passes)
+under a CPU limit of 20 s, and this mutant's step reaches that limit and is
+ended by it, with an empty log, in every run (``runs/r14_top_mutant_proofs.rst``).
+The same step run by hand without the limit proved the mutant equivalent after
+31 s of CPU, 38 s in the final top, and the command's ``patience`` setting does
+not raise the limit. The pending list keeps the row as a fault of the command.
+In its place ``make checks`` runs ``tools/mutant_proof.sh``, which proves
+``lpm_short_table`` with this mutation equal to the original module with the
+equivalence tool, on both revisions, and ``scripts/self_test`` sees it fail on
+the same compare with bit 2 inverted. The other four change only state that no
+port shows, for the reasons below. These come from reading the RTL and are not
+proved. The prover finds mutant 11 not equivalent from a start of zeros, since
+it changes what a reset loads.
 
 .. list-table::
    :header-rows: 1
@@ -288,30 +293,34 @@ by ``scripts/self_test``.
      - both final netlists linked flat, the top's SPEF and the partition's SPEF
        under each ``u_pipeN``, in the functional, shift and capture modes at the
        slow and fast corners with 5% OCV. It fails on negative setup or hold
-       slack and on a partition register more than 30 ps from the top's mean
-       clock arrival. It cannot run unless ``test_mode`` and ``scan_en`` hold the
-       mode's values at the top's ports and at their loads in every partition
+       slack, at the SE pins in shift too, and on a partition register more than
+       30 ps from the top's mean clock arrival. It cannot run unless
+       ``test_mode`` and ``scan_en`` hold the mode's values at the top's ports
+       and at their loads in every partition (``scan_en`` free in shift), or if
+       shift times no SE pin
+   * - ``tools/mutant_proof.sh``
+     - the top's equivalent mutant of the short table (bit 0 of entry 25's
+       length in the compare ``length > 3``) applied to ``lpm_short_table`` and
+       proved equal to the original module by the equivalence tool
    * - ``scripts/check_identity``
      - the two revisions against each other: die and rows of both levels, the
        place and orientation of each partition, every pin of ``lpm_top`` and of
        ``lpm_pipe`` (direction, use, layer, rectangle and edge), and the
        partition abstract's size, origin and pins
 
-``make checks`` runs every script on both revisions, fifteen steps in all, and
-the identity check between them. The floorplan check holds the final revision's
+``make checks`` runs every script on both revisions, seventeen steps in all
+with the identity check between them. The floorplan check holds the final revision's
 partition to a starting utilization of 49 to 59%, about 54% in the base outline.
 
-Shift and capture give the same figures at each corner, although the report
-shows ``scan_en`` held at 1 in shift and at 0 in capture. The two modes differ
-only in ``scan_en``, which reaches nothing but the SE pins of the scan
-flip-flops and clock gates. The kit's scan flip-flop has an unconditional setup
-and hold check on D and on SI besides those that depend on SE, so the constant
-disables only the dependent copies. Both modes therefore time the same D and SI
-paths against the same 10 ns clocks. Their worst setup path is the port-to-port
-path from ``axi_rst_n`` to ``s_axi_rvalid``, and at the slow corner the worst
-hold path in all three modes ends at a scan input. No mode times ``scan_en``
-itself to the SE pins, because every mode holds it constant, so the switch
-between shift and capture is left to the tester's timing.
+Shift mode leaves ``scan_en`` free, so the sign-off command's timing and flat
+timing time its tree from the top's pin into every SE pin of the scan
+flip-flops and clock gates, against the scan ports' budget of 3.0 ns and the
+10 ns clocks. Capture holds it at 0. The kit's scan flip-flop has an
+unconditional setup and hold check on D and on SI besides those that depend on
+SE, so the two modes time the same D and SI paths, and shift adds the SE
+checks. Each level's flow puts hold buffers at the ``scan_en`` pin until every
+SE pin meets hold by 15 ps at placement, and its routed round checks the SE
+pins again. Flat timing prints the worst SE setup, hold and slew in shift.
 
 Final revision
 --------------

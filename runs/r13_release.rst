@@ -112,3 +112,19 @@ the base, and 20.6 and 16.4 ps ahead in the final revision. The final partition'
 Not run or not judged: the DRC deck samples windows (36 of 144 in a partition, 164 of 819 at the top);
 the SRAMs' views are typical only, so timing through them, power and IR are estimates; LVS traces metal
 and vias to the cells' pins, since the kit has no LVS deck.
+
+Corrections
+-----------
+
+Two statements above were wrong, and the figures stand as recorded.
+
+The short table's mutant was not left unproved by a step that never ran. Its second proof step ran under
+a CPU limit of 20 s and was ended by that limit, and ABC's buffered output left the empty log
+(``runs/r14_top_mutant_proofs.rst``). The comparison of the other four survivors' netlists with the RTL
+was run by hand and not kept, so it is not evidence and is no longer cited.
+
+The verdicts above were not what a clean checkout gives. A later ``make signoff`` on a fresh clone of
+a63d81d lost the final partition's sign-off: both sign-off chains reached the base partition's stage
+rules, and one make removed the other's scratch file of the synthesis input hash. The final top then
+failed ``levels`` and ``record`` for want of its partition's run. The cause was fixed in ``make signoff``
+and in the stage hashes for release 1.1.
