@@ -256,20 +256,26 @@ proc scan_enable_hold {} {
 
 # Shift mode lets scan_en change as early as the registers' mean clock arrival, so the loads that hang near
 # its port would see it ahead of their own clock edge. The port therefore drives a chain of hold buffers
-# ahead of the tree, one more each round, until every load meets hold by the margin at both corners.
+# ahead of the tree, one more each round, until every load meets hold by the margin at both corners. A
+# BUFx4 drives the tree's first loads, which a hold buffer would reach with a slew near the limit.
 # ESTIMATE 0 keeps the routed database's extracted parasitics, and the short nets at the port go without.
 proc delay_scan_enable {margin estimate} {
   set block [ord::get_db_block]
   set port [$block findBTerm scan_en]
   lassign [$port getFirstPinLocation] found x y
   set location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]]
-  set index 0
-  while {[$block findInst scan_en_delay_$index] ne "NULL"} {
-    incr index
-  }
+  set index [llength [get_cells -quiet scan_en_delay_*]]
   set count 0
   set worst [scan_enable_hold]
   puts [format "scan enable: worst hold %.1f ps before, margin %.1f" $worst $margin]
+  if {$worst < $margin && ![llength [get_cells -quiet scan_en_drive*]]} {
+    insert_buffer -net [$port getNet] -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+      -buffer_name scan_en_drive -net_name scan_en_drive
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
+    set worst [scan_enable_hold]
+  }
   unset_dont_use HB3xp67_ASAP7_75t_R
   while {$worst < $margin && $count < 12} {
     insert_buffer -net [$port getNet] -buffer_cell HB3xp67_ASAP7_75t_R -location $location \
