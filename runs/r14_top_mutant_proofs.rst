@@ -89,5 +89,6 @@ smallest own check in its place, ``tools/mutant_proof.sh`` on
 that mutation equal to the original module on both revisions, and ``scripts/self_test`` sees it fail on the
 same compare with bit 2 inverted, which is not equivalent.
 
-Not run: the spread steps by hand without their limit had not ended when this record was written. The
-other three survivors (2, 16 and 27 of the base) were not run by hand.
+The spread steps of base mutants 11 and 26, run by hand on the largest of their inputs that the copying
+script caught, were ended undecided by a CPU limit of 900 s, ``pdr`` at frame 235 and frame 203. The other
+three survivors (2, 16 and 27 of the base) were not run by hand.
