@@ -41,8 +41,9 @@ final-pipe: final-src $(PIPE)/2_1_floorplan.odb
 final-top: final-pipe $(TOP)/2_1_floorplan.odb
 	$(FINAL_MAKE) top-gds
 
-# hand-off of both revisions: the top's GDS, both levels' netlists, SPEF, constraints by mode and sign-off
-# timing reports, and the top's LEF and Liberty for the chip; `make signoff` must have run first
+# hand-off of both revisions: the top's GDS, both levels' netlists, SPEF, constraints by mode, sign-off
+# timing reports, the scan-enable tree's timing in shift mode at SS and FF, and the top's LEF and Liberty for
+# the chip; `make signoff` must have run first
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
@@ -80,6 +81,14 @@ define handoff
 					cp $$report $(HANDOFF)/$(1)/timing/$${level}_$${mode}_$${corner}_$$check.rpt; \
 				done; \
 			done; \
+		done; \
+		for corner in slow fast; do \
+			kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
+				CONSTRAINTS=$(ROOT)/constraints/$$level CORNER=$$corner $$views \
+				SCAN_ENABLE_REPORT=$(abspath $(HANDOFF))/$(1)/timing/$${level}_shift_$${kit}_scan_enable.rpt \
+				$(LAYOUT) $(ROOT)/flow/scan_enable.tcl > logs/scan_enable_$$corner.log 2>&1) \
+				|| { tail -20 $(2)/$$level/logs/scan_enable_$$corner.log; exit 1; }; \
 		done; \
 	done
 	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256

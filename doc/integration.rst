@@ -115,7 +115,8 @@ signoff`` has signed them off. Each folder holds a manifest of checksums.
        from the routed level with the port delays resolved
    * - ``timing``
      - the sign-off setup and hold reports of each level, mode and corner
-       (SS, TT, FF)
+       (SS, TT, FF), and each level's scan-enable tree in shift mode at SS and
+       FF (worst setup, hold and slew at its SE pins, with the two paths)
    * - ``views``
      - ``lpm_top.lef``, the pin and outline definition for the chip top, and
        ``lpm_top_slow.lib``, ``lpm_top_typical.lib`` and ``lpm_top_fast.lib``,
