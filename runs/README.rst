@@ -150,3 +150,16 @@ break. A figure the record does not give reads "not recorded".
      - 0 markers outside the stock classes
      - 2,597.6 / 3,375.8 base, 2,902.6 / 3,393.2 final
      - partitions SIGNOFF PASS; tops SIGNOFF OPEN on a tool row (mutants 25 of 30); own checks 15 of 15
+       (a later clean run of a63d81d lost the final partition's run to a make race; see the record's
+       corrections)
+   * - r14_top_mutant_proofs
+     - both tops
+     - mutants only, with the process table sampled
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - the short table's mutant is ended by the prover's 20 s CPU limit and proves equivalent by hand
+       in 31 s (base) and 38 s (final); patience does not raise the limit
