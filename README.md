@@ -18,12 +18,11 @@ Both pictures are made by `make doc-pictures` from the final DEFs.
 
 ## Status
 
-Release 1.0 is the commit tagged `v1.0`. It is **not signed off**: the
-two partitions give SIGNOFF PASS, and the two tops stop on one open item each,
-a `tool:` row of the pending list. The figures below come from one `make
-signoff` from a clean checkout with an empty build folder (commit
-5327a38, record `runs/r13_release.rst`), which built both revisions and
-signed off all four levels.
+The design is **not signed off**. The two partitions give SIGNOFF PASS, and
+the two tops stop on one open item each, a `tool:` row of the pending list.
+The verdicts and figures below come from `signoff run --record` of all four
+configurations on the layouts of this revision's flow, in a working checkout
+(`runs/signoff.csv`).
 
 | level | revision | verdict |
 |---|---|---|
@@ -32,23 +31,41 @@ signed off all four levels.
 | `lpm_pipe` | final | SIGNOFF PASS |
 | `lpm_top` | final | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 
-The project's own checks (`make checks`, 15 steps on both revisions and the
-identity check between them) all passed in the same run.
-
 The open item is the same at both tops. The top's mutant draw holds a mutant of
 the short table's length compare that is equivalent (the compare is
 `length > 3`, which reads bits 3 and 2, and the mutant inverts bit 0). The
-sign-off command's prover proved it in five runs of the first pass, and the top
-then reached 26 of 30. In every run since, the release run included, its proof
-step wrote an empty log, printing nothing at all, not even the command line
-that each of its other proof steps prints first, so the mutant counts as a
-survivor. The row stands in `signoff/pending` as a fault of the command, with
-those log lines. What stands in for the proof is our own reading: the
-compare's argument above, and for the other four survivors the state argument
-in the verification document, by which none changes a port in any cycle. A
-port-by-port comparison of each mutated netlist with the RTL under every bench
-run found no difference; it was run by hand, is not kept in the repository and
-is not a proof.
+sign-off command gives each survivor a second proof step under a CPU limit of
+20 s, and on the whole top this mutant's step reaches the limit and is ended by
+it, so the mutant counts as a survivor. The same step run by hand without the
+limit proved it equivalent after 31 s of CPU (38 s in the final top), and the
+command's `patience` setting does not raise the limit
+(`runs/r14_top_mutant_proofs.rst`). In its place `make checks` proves
+`lpm_short_table` with this mutation equal to the original module with the
+machine's equivalence tool, on both revisions (`tools/mutant_proof.sh`). The
+other four survivors change no port by the state arguments in the verification
+document, which are not proved.
+
+### Releases
+
+| release | commit | record | outcome |
+|---|---|---|---|
+| 1.0 | a63d81d | `runs/r13_release.rst`, a clean run of 5327a38 | partitions PASS, tops OPEN on the `tool:` row; not reproduced by a clean `make signoff` of a63d81d, see below |
+
+Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
+an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
+with an empty build folder gave this instead:
+
+    pass  signoff-pipe         SIGNOFF PASS lpm_pipe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass  signoff-top          SIGNOFF OPEN lpm_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  signoff-pipe-final
+    FAIL  signoff-top-final    SIGNOFF FAIL lpm_top_final (not signed off): 28 passed; failed: levels, record; open: mutants; not applicable: antenna, rebuilt, faults
+    pass  checks               checks: 15 passed, 0 failed
+
+The two sign-off chains reached the base partition's stage rules at the same
+time, one make removed the other's scratch file, and the final partition was
+never signed off, so the final top failed `levels` and `record`. Its pending
+rows also put the mutant's empty proof log down to a step that never ran,
+which was wrong (see the correction under the record).
 
 ### RTL freeze
 
@@ -60,24 +77,32 @@ keeps these pins. The final revision's RTL and bench are patches in `eco/`,
 which make applies to a copy under `build/final/src`, so the base's RTL,
 scripts and databases rebuild unchanged.
 
+The constraints changed after the freeze for one reason: every mode held
+`scan_en` constant, so its tree was timed in no mode. The shift mode now
+leaves it free, and each level's flow puts a driver and hold buffers at the
+pin ahead of the tree, so both revisions were laid out again. Outline, pins
+and partition places are unchanged.
+
 ## Targets and results
 
-Sign-off figures are from the release run (commit 5327a38); flat timing is
-`scripts/flat_timing` on the final netlists of the same run. Figures through the
-SRAMs rest on their typical-only views and are estimates.
+Sign-off figures are from the runs named above; flat timing is
+`scripts/flat_timing` on the same final netlists, and the scan-enable figures
+are `flow/scan_enable.tcl` on each routed level (part of `make handoff`).
+Figures through the SRAMs rest on their typical-only views and are estimates.
 
 | target | specification | base | final |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +51.6 ps (partition), +72.1 ps (top), +58.3 ps flat | +36.7 ps (partition), +68.9 ps (top), +33.3 ps flat |
-| hold, SS and FF | 8 ps uncertainty | +10.2 ps (partition), +7.8 ps (top), +8.6 ps flat | +4.8 ps (partition), +7.2 ps (top), +5.8 ps flat |
-| partition clock against the top's | within 30 ps | 21.6 ps early (SS), 17.2 ps late (FF) | 20.6 ps early (SS), 16.4 ps early (FF) |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +69.1 ps (partition), +104.2 ps (top), +100.8 ps flat | +36.4 ps (partition), +104.7 ps (top), +87.1 ps flat |
+| hold, SS and FF | 8 ps uncertainty | +5.4 ps (partition), +11.8 ps (top), +5.9 ps flat | +6.4 ps (partition), +8.9 ps (top), +8.2 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | partition setup +5,026 ps, hold +168.4 / +68.0 ps (SS / FF), slew 267.0 ps; top +3,968 ps, +158.7 / +52.0 ps, 163.1 ps; flat hold +159.4 / +56.6 ps | partition +5,156 ps, +118.3 / +40.5 ps, 255.8 ps; top +4,155 ps, +154.1 / +63.4 ps, 156.3 ps; flat hold +147.5 / +67.6 ps |
+| partition clock against the top's | within 30 ps | 24.8 ps late (SS), 24.4 ps late (FF) | 20.2 ps early (SS), 15.2 ps late (FF) |
 | throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 |
 | latency | at most 10 cycles | 8 | 10 |
 | lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.49% VDD, 0.43% VSS; top 0.52%, 0.51% | partition 0.66%, 0.59%; top 0.52%, 0.51% |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.46% VDD, 0.42% VSS; top 0.52%, 0.51% | partition 0.58%, 0.48%; top 0.52%, 0.51% |
 | power (no target) | workload at TT | 176.4 mW in all, 40.2 mW a partition | 179.3 mW in all, 40.9 mW a partition |
-| SLVT share | at most 32% of cells | 3.0% partition, 3.5% top | 3.6% partition, 4.0% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 614 of 5,986 tracks | 565 of 5,986 tracks |
+| SLVT share | at most 32% of cells | 3.3% partition, 4.0% top | 3.8% partition, 4.9% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 580 of 5,986 tracks | 561 of 5,986 tracks |
 | partition starting utilization | 50% base, about 54% final | 49.4% | 55.5% |
 | outline | near 2:1, channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` |
 | scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) |
@@ -96,9 +121,10 @@ top's LEF and Liberty. `make signoff` builds both revisions, signs off the
 base and the final revision side by side (each partition before its top),
 and runs the project's own checks (`make checks`: the floorplan check on
 every final DEF, scan shift through every chain, the four-state simulation
-on the RTL and the netlists, flat timing, and `scripts/check_identity`
-between the revisions); it prints every verdict and fails at the end if any
-step failed. `make handoff` then writes both revisions' deliverables (see
+on the RTL and the netlists, flat timing, the proof of the short table's
+equivalent mutant, and `scripts/check_identity` between the revisions); it
+prints every verdict, each build as a step of its own, and fails at the end
+if any step failed. `make handoff` then writes both revisions' deliverables (see
 the integration notes).
 `make model` runs the Murphi models of the update protocol (outside CI).
 Results go to `build/`, which may be a link to a cache folder.
