@@ -35,7 +35,7 @@ Clocks and resets
      - 1 in scan shift and capture; bypasses the reset synchronizers
    * - ``scan_en``
      - in
-     - scan shift enable; it changes no earlier than the registers' mean arrival of a ``clk`` edge and settles within 3.0 ns of it (see the integration notes)
+     - scan shift enable; it may change no earlier than the registers' mean arrival of a ``clk`` edge and must settle at the pin within 3.0 ns of it, at least 7.0 ns before the next shift edge
    * - ``scan_in[31:0]``
      - in
      - scan chain inputs (0 to 23 through the pipes, six each; 24 to 30 the top's ``clk`` flip-flops; 31 its ``axi_clk`` flip-flops)

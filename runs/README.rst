@@ -163,3 +163,14 @@ break. A figure the record does not give reads "not recorded".
      - not run
      - the short table's mutant is ended by the prover's 20 s CPU limit and proves equivalent by hand
        in 31 s (base) and 38 s (final); patience does not raise the limit
+   * - r15_release
+     - both revisions
+     - make signoff from a clean checkout, then --release and make handoff
+     - +69.1 / +104.2 base, +36.4 / +104.7 final
+     - 0
+     - +5.4 / +11.8 base, +6.4 / +8.9 final
+     - not recorded
+     - 0 markers outside the stock classes
+     - 2,569.8 / 3,374.1 base, 2,926.7 / 3,401.8 final
+     - partitions SIGNOFF PASS; tops SIGNOFF OPEN on the tool row (mutants 25 of 30); own checks 17 of 17;
+       scan enable timed in shift

@@ -18,11 +18,12 @@ Both pictures are made by `make doc-pictures` from the final DEFs.
 
 ## Status
 
-The design is **not signed off**. The two partitions give SIGNOFF PASS, and
-the two tops stop on one open item each, a `tool:` row of the pending list.
-The verdicts and figures below come from `signoff run --record` of all four
-configurations on the layouts of this revision's flow, in a working checkout
-(`runs/signoff.csv`).
+Release 1.1 is commit 5a2f766. It is **not signed off**: the two partitions
+give SIGNOFF PASS, and the two tops stop on one open item each, a `tool:` row
+of the pending list. The verdicts and figures below come from one `make
+signoff` on a fresh clone of 5a2f766 with an empty build folder (record
+`runs/r15_release.rst`), which gave the same verdicts as the `signoff run
+--record` of each configuration that wrote `runs/signoff.csv`.
 
 | level | revision | verdict |
 |---|---|---|
@@ -50,6 +51,7 @@ document, which are not proved.
 | release | commit | record | outcome |
 |---|---|---|---|
 | 1.0 | a63d81d | `runs/r13_release.rst`, a clean run of 5327a38 | partitions PASS, tops OPEN on the `tool:` row; not reproduced by a clean `make signoff` of a63d81d, see below |
+| 1.1 | 5a2f766 | `runs/r15_release.rst`, a clean run of 5a2f766 | partitions PASS, tops OPEN on the `tool:` row; own checks 17 of 17; `--release` PASS at the partitions and FAIL at the tops on the same row; `make handoff` 59 files a revision |
 
 Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
 an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
@@ -85,7 +87,7 @@ and partition places are unchanged.
 
 ## Targets and results
 
-Sign-off figures are from the runs named above; flat timing is
+Sign-off figures are from the release 1.1 run; flat timing is
 `scripts/flat_timing` on the same final netlists, and the scan-enable figures
 are `flow/scan_enable.tcl` on each routed level (part of `make handoff`).
 Figures through the SRAMs rest on their typical-only views and are estimates.
@@ -108,7 +110,7 @@ Figures through the SRAMs rest on their typical-only views and are estimates.
 | scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) |
 | cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own | 12,379 per partition, 17,859 of the top's own |
 | coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 25 / 18 (top), open | 29 / 18 (partition, 19 in the record run); 25 / 18 (top), open |
 
 ## Building
 
