@@ -2,7 +2,7 @@
 # The level's own script sets signal_layers, tree_buffers, root_buffer, leaf_size, leaf_diameter, max_skew
 # and the margins, and sources this file.
 source $::env(FLOW_DIR)/lib.tcl
-read_db $::env(RESULTS)/3_place.odb
+read_db $::env(RESULTS)/3_spares.odb
 read_sdc $::env(CONSTRAINTS)/func.sdc
 set_thread_count 4
 set top_layer [lindex [split $signal_layers -] 1]
