@@ -52,16 +52,16 @@ define inputs
 		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "$(@F): inputs changed"; fi
 endef
 
-# $(call layout,LEVEL,SCRIPT,LOG,VARIABLES)
+# $(call layout,LEVEL,SCRIPT,LOG,VARIABLES); LEVEL may sit in a folder of the build, as eco1/lpm_pipe
 define layout
 	(cd $(BUILD)/$(1) && FLOW_DIR=$(ROOT)/flow RESULTS=$(OUT)/$(1) \
-	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(1) HOOKS=$(HOOKS) $(4) \
+	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(notdir $(1)) HOOKS=$(HOOKS) $(4) \
 	$(LAYOUT) $(ROOT)/$(2) > logs/$(3).log 2>&1) || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
-.PHONY: FORCE synth floorplan scan place cts route final gds views pictures ci-flow ci-equiv \
-	pipe-synth pipe-floorplan pipe-scan pipe-place pipe-cts pipe-route pipe-final pipe-gds \
-	top-synth top-floorplan top-scan top-place top-cts top-route top-final top-gds
+.PHONY: FORCE synth floorplan scan place spares cts route final gds views pictures ci-flow ci-equiv \
+	pipe-synth pipe-floorplan pipe-scan pipe-place pipe-spares pipe-cts pipe-route pipe-final pipe-gds \
+	top-synth top-floorplan top-scan top-place top-spares top-cts top-route top-final top-gds
 FORCE:
 
 # The input hashes and stage results are kept, though later stages are all that make is asked for. Each
@@ -72,6 +72,7 @@ synth: pipe-synth top-synth
 floorplan: pipe-floorplan top-floorplan
 scan: pipe-scan top-scan
 place: pipe-place top-place
+spares: pipe-spares top-spares
 cts: pipe-cts top-cts
 route: pipe-route top-route
 final: pipe-final top-final
@@ -83,6 +84,7 @@ pipe-synth: $(PIPE)/1_synth.v
 pipe-floorplan: $(PIPE)/2_1_floorplan.odb
 pipe-scan: $(PIPE)/2_2_scan.odb
 pipe-place: $(PIPE)/3_place.odb $(PIPE)/3_place.checked
+pipe-spares: $(PIPE)/3_spares.odb
 pipe-cts: $(PIPE)/4_cts.odb
 pipe-route: $(PIPE)/5_2_route.odb
 pipe-final: $(PIPE)/6_final.odb
@@ -91,6 +93,7 @@ top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_1_floorplan.odb
 top-scan: $(TOP)/2_2_scan.odb
 top-place: $(TOP)/3_place.odb $(TOP)/3_place.checked
+top-spares: $(TOP)/3_spares.odb
 top-cts: $(TOP)/4_cts.odb
 top-route: $(TOP)/5_2_route.odb
 top-final: $(TOP)/6_final.odb
@@ -151,9 +154,18 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb tools/check_flow.sh
 	tools/check_flow.sh $(BUILD)/$*
 	touch $@
 
+# spare cells, tied off, in clusters over the logic area
+$(BUILD)/%/3_spares.inputs: FORCE $(BUILD)/%/3_place.odb
+	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl flow/$*/spares.tcl constraints/$*/func.sdc \
+		$(call level_views,$*),)
+
+$(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
+	$(call layout,$*,flow/$*/spares.tcl,3_spares,$(call level_env,$*))
+	grep -E '^spares:' $(BUILD)/$*/logs/3_spares.log
+
 # clock tree, then repair at both corners
-$(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_place.odb
-	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl $(HOOKS)/clock_tree.tcl \
+$(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_spares.odb
+	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl $(HOOKS)/clock_tree.tcl \
 		constraints/$*/func.sdc $(call level_views,$*),)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
@@ -191,17 +203,19 @@ $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
 	cat $(BUILD)/$*/reports/6_final.slack.rpt
 
 # GDS of each level from its final DEF; the top takes the partition's GDS as the layout of lpm_pipe
+# $(call stream,LEVEL FOLDER,EXTRA LEFS,EXTRA LAYOUTS)
+define stream
+	$(STREAM) -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(1)/6_final.def -rd lefs="$(CELL_LEFS) $(2)" \
+		-rd layouts="$(CELL_GDS) $(3)" -rd allow_empty='fake.*' -rd out=$@ -r flow/gds.py > $(1)/logs/6_final_gds.log 2>&1 \
+		|| { tail -20 $(1)/logs/6_final_gds.log; rm -f $@; exit 1; }
+	tail -2 $(1)/logs/6_final_gds.log
+endef
+
 $(PIPE)/6_final.gds: $(PIPE)/6_final.odb flow/gds.py
-	$(STREAM) -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(PIPE)/6_final.def -rd lefs="$(CELL_LEFS)" \
-		-rd layouts="$(CELL_GDS)" -rd allow_empty='fake.*' -rd out=$@ -r flow/gds.py > $(PIPE)/logs/6_final_gds.log 2>&1 \
-		|| { tail -20 $(PIPE)/logs/6_final_gds.log; rm -f $@; exit 1; }
-	tail -2 $(PIPE)/logs/6_final_gds.log
+	$(call stream,$(PIPE),,)
 
 $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/gds.py
-	$(STREAM) -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd def_file=$(TOP)/6_final.def -rd lefs="$(CELL_LEFS) $(OUT)/lpm_pipe/views/lpm_pipe.lef" \
-		-rd layouts="$(CELL_GDS) $(OUT)/lpm_pipe/6_final.gds" -rd allow_empty='fake.*' -rd out=$@ -r flow/gds.py \
-		> $(TOP)/logs/6_final_gds.log 2>&1 || { tail -20 $(TOP)/logs/6_final_gds.log; rm -f $@; exit 1; }
-	tail -2 $(TOP)/logs/6_final_gds.log
+	$(call stream,$(TOP),$(OUT)/lpm_pipe/views/lpm_pipe.lef,$(OUT)/lpm_pipe/6_final.gds)
 
 # The views' constraints are the functional ones without the driving cells, which name the slow library, and
 # with scan_en free, so that the views carry its setup and hold checks for the scan modes.
@@ -211,12 +225,18 @@ VIEW_SDC_DROP := set_driving_cell|set_case_analysis 0 .get_ports scan_en.
 $(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
 	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
 
-$(VIEW_FILES) &: $(PIPE)/views.inputs
-	mkdir -p $(VIEWS)
-	grep -v -E '$(VIEW_SDC_DROP)' constraints/lpm_pipe/func.sdc > $(VIEWS)/func_view.sdc
+# $(call views,LEVEL,VARIABLES)
+define views
+	mkdir -p $(BUILD)/$(1)/views
+	grep -v -E '$(VIEW_SDC_DROP)' constraints/$(notdir $(1))/func.sdc > $(BUILD)/$(1)/views/func_view.sdc
 	for corner in fast typical slow; do \
-		$(call layout,lpm_pipe,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_pipe/views VIEW_SDC=$(OUT)/lpm_pipe/views/func_view.sdc); \
+		$(call layout,$(1),flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/$(1)/views \
+			VIEW_SDC=$(OUT)/$(1)/views/func_view.sdc $(2)); \
 	done
+endef
+
+$(VIEW_FILES) &: $(PIPE)/views.inputs
+	$(call views,lpm_pipe,)
 
 # the routed top's pin and outline definition and timing views for the chip, each corner in a session of its own
 TOP_VIEWS := $(TOP)/views
@@ -227,12 +247,47 @@ $(TOP)/views.inputs: FORCE $(TOP)/6_final.odb $(VIEW_FILES)
 	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),$(VIEW_SDC_DROP))
 
 $(TOP_VIEW_FILES) &: $(TOP)/views.inputs
-	mkdir -p $(TOP_VIEWS)
-	grep -v -E '$(VIEW_SDC_DROP)' constraints/lpm_top/func.sdc > $(TOP_VIEWS)/func_view.sdc
-	for corner in fast typical slow; do \
-		$(call layout,lpm_top,flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/lpm_top/views \
-			VIEW_SDC=$(OUT)/lpm_top/views/func_view.sdc $(call level_env,lpm_top)); \
-	done
+	$(call views,lpm_top,$(call level_env,lpm_top))
+
+# Functional ECO of the member-select rehearsal on the final partition's routed database (FINAL): the changed
+# RTL synthesized alone, the patch onto spares, and the final top's own layout timed with the new views. The
+# stage takes the final revision's databases as they are and never rebuilds them.
+ECO1_PIPE := $(BUILD)/eco1/lpm_pipe
+ECO1_TOP := $(BUILD)/eco1/lpm_top
+ECO1_VIEW_FILES := $(addprefix $(ECO1_PIPE)/views/,lpm_pipe.lef lpm_pipe_slow.lib lpm_pipe_typical.lib lpm_pipe_fast.lib)
+ECO1_PATCH := eco/eco1_patch.tcl
+
+$(ECO1_PIPE)/6_final.inputs: FORCE
+	$(call inputs,$(ECO1_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
+		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO1_PATCH) constraints/lpm_pipe/func.sdc,)
+
+$(ECO1_PIPE)/6_final.odb: $(ECO1_PIPE)/6_final.inputs
+	$(call layout,eco1/lpm_pipe,flow/lpm_pipe/eco_change.tcl,6_final,CORNERS="$(CORNERS)" \
+		START=$(OUT)/final/lpm_pipe/6_final.odb START_SPEF=$(OUT)/final/lpm_pipe/6_final.spef \
+		PATCH=$(ROOT)/$(ECO1_PATCH) SYNTH_NETLIST=$(OUT)/eco1/lpm_pipe/1_synth.v)
+	grep -E '^eco:' $(ECO1_PIPE)/logs/6_final.log
+
+$(ECO1_PIPE)/6_final.gds: $(ECO1_PIPE)/6_final.odb flow/gds.py
+	$(call stream,$(ECO1_PIPE),,)
+
+$(ECO1_PIPE)/views.inputs: FORCE $(ECO1_PIPE)/6_final.odb
+	$(call inputs,$(ECO1_PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
+
+$(ECO1_VIEW_FILES) &: $(ECO1_PIPE)/views.inputs
+	$(call views,eco1/lpm_pipe,)
+
+$(ECO1_TOP)/6_final.inputs: FORCE $(ECO1_VIEW_FILES)
+	$(call inputs,$(FINAL)/lpm_top/6_final.odb $(FINAL)/lpm_top/6_final.spef $(FLOW_COMMON) flow/eco_top.tcl \
+		constraints/lpm_top/func.sdc $(ECO1_VIEW_FILES),)
+
+$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/6_final.inputs
+	$(call layout,eco1/lpm_top,flow/eco_top.tcl,6_final,CORNERS="$(CORNERS)" PARTITION_VIEWS=$(OUT)/eco1/lpm_pipe/views \
+		START=$(OUT)/final/lpm_top/6_final.odb START_SPEF=$(OUT)/final/lpm_top/6_final.spef)
+	cp $(FINAL)/lpm_top/6_final.spef $(ECO1_TOP)/6_final.spef
+	grep -E '^eco:' $(ECO1_TOP)/logs/6_final.log
+
+$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(ECO1_PIPE)/6_final.gds flow/gds.py
+	$(call stream,$(ECO1_TOP),$(OUT)/eco1/lpm_pipe/views/lpm_pipe.lef,$(OUT)/eco1/lpm_pipe/6_final.gds)
 
 # pictures of the placed and final levels
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
@@ -241,8 +296,8 @@ $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
 	$(DRAW) flow/picture.tcl > $(dir $(BUILD)/$*)logs/$(notdir $*)_picture.log 2>&1
 	test -s $@
 
-# continuous integration: the partition through placement, then its netlist against the RTL
-ci-flow: $(PIPE)/3_place.odb $(PIPE)/3_place.checked $(PIPE)/3_place.png
+# continuous integration: the partition through placement and its spares, then its netlist against the RTL
+ci-flow: $(PIPE)/3_place.odb $(PIPE)/3_place.checked $(PIPE)/3_place.png $(PIPE)/3_spares.odb
 
 ci-equiv: ci-flow
 	tools/equiv.sh $(PIPE) lpm_pipe $(PIPE_RTL)
