@@ -2,8 +2,8 @@
 
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
-CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final ci-flow \
-	ci-floorplan ci-equiv ci-early-pipe ci-early-top
+CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final \
+	ci-function-pipe-eco1 ci-function-top-eco1 ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -19,7 +19,7 @@ ci:
 
 # reference model and its vectors
 ci-model:
-	$(MAKE) -C model test check-vectors check-vectors-final
+	$(MAKE) -C model test check-vectors check-vectors-final check-vectors-eco1
 
 # the own checks fail on their planted faults
 ci-checks:
@@ -39,14 +39,21 @@ ci-function-pipe-final: final-src
 ci-function-top-final: final-src
 	$(SIGNOFF) run signoff/lpm_top_final.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_final_function
 
-# floorplan and scan targets of the placed partition
+# and on the member-select rehearsal's copy
+ci-function-pipe-eco1: eco1-src
+	$(SIGNOFF) run signoff/lpm_pipe_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_pipe_eco1_function
+
+ci-function-top-eco1: eco1-src
+	$(SIGNOFF) run signoff/lpm_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_eco1_function
+
+# floorplan and scan targets of the placed partition with its spares
 ci-floorplan: ci-flow
-	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/3_place.def --start $(PIPE)/2_1_floorplan.def \
+	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/3_spares.def --start $(PIPE)/2_1_floorplan.def \
 		--chains $(PIPE)/scan_chains.txt --pending signoff/pending
 
 # constraints and taps before routing
 ci-early-pipe: ci-flow
-	$(SIGNOFF) run signoff/lpm_pipe.toml --early $(PIPE)/3_place.def --out $(CI_OUT)/ci_pipe_early
+	$(SIGNOFF) run signoff/lpm_pipe.toml --early $(PIPE)/3_spares.def --out $(CI_OUT)/ci_pipe_early
 
 ci-early-top: top-synth
 	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ci_top_early

@@ -557,6 +557,78 @@ fan-out to the 16 groups takes about 390 ps of it. The select of the base runs
 beside it and goes straight to a register. S9 (a 4-bit add with its carry into
 the upper 10 bits, the sum, and the choice of next hop) has ample margin.
 
+Member-select rehearsal
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The approved mapping will come late, when the final partition is already
+routed, so we rehearse that change now with a mapping of our own. It is a
+rehearsal and not the approved mapping, and it stands for whatever the approval
+brings. It folds the hash before the multiply:
+
+``g = {hash[15:8] ^ hash[7:0], hash[7:0]}``
+
+``member = (g * size) >> 16``
+
+The fold keeps the low byte and XORs it into the high byte. Each value of g
+therefore comes from exactly one hash, and folding g again gives that hash
+back. Because g is a 16-bit value like the hash, the product shifted right by
+16 bits is below the size for every size from 1 to 16, as in the interim
+mapping, and each member gets as many hash values as it does there. The range
+of g that a member takes is contiguous, but its hashes are spread over the
+whole hash space. A group of size 16 takes ``g[15:12]``, which is
+``hash[15:12] ^ hash[7:4]``.
+
+Example: group 5 with base 1000 and size 3, as in the interface document's
+example, at both ends of each member's range of g.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cN_req_hash``
+     - g
+     - member
+     - ``cN_rsp_nexthop``
+   * - 0x0000
+     - 0x0000
+     - 0
+     - 1000
+   * - 0x0055
+     - 0x5555
+     - 0
+     - 1000
+   * - 0x0356
+     - 0x5556
+     - 1
+     - 1001
+   * - 0x00AA
+     - 0xAAAA
+     - 1
+     - 1001
+   * - 0x01AB
+     - 0xAAAB
+     - 2
+     - 1002
+   * - 0x00FF
+     - 0xFFFF
+     - 2
+     - 1002
+
+For size 16, hash 0x12F0 folds to 0xE2F0 and takes member 14, where the
+interim mapping gives member 1.
+
+In ``lpm_member_select`` the change is the fold alone, eight XOR2 gates between
+the hash register and the multiplier, with the ports and the rest of the module
+as they are. The fold lies on the hash side of the multiply, and the hash comes
+straight from its S7 register, while the latest S8 path runs through the size
+select. We therefore expect the S8 budget above to hold, but only the
+rehearsal's own timing run can show it.
+
+The rehearsal is kept as two patches in ``eco/``, one for ``lpm_member_select``
+and one for the bench, on top of the final revision. ``make eco1-src`` applies
+them to a copy of the final revision's patched sources in ``build/eco1/src``,
+so the final revision's RTL, bench and layout stay as they are. The change is
+then made in metal only on the routed final partition.
+
 Next hop
 ~~~~~~~~
 

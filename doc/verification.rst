@@ -382,3 +382,79 @@ and of a route delete's second word are never set by the bench, and their
 outcome is not specified. The partition's group row is seen only through the
 top. The mutants of the final top are the base's five survivors under new
 numbers; every mutant drawn in the final revision's own logic was caught.
+
+Member-select rehearsal
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rehearsal's bench is one more patch (``eco/eco1_bench.patch``), applied
+after the final revision's, and it changes the final package alone. Its model
+takes the member from the folded hash, so every group lookup in every run is
+judged against the rehearsal mapping. The directed checks that assumed one
+contiguous range of hashes per member now choose a folded value g and look up
+the hash that folds to it, which is g folded again.
+
+* ``sizes`` probes both ends of every member's range of g for sizes 1 to 16,
+  takes the specification's rehearsal examples in place of the interface's
+  (hash 0x0356 for member 1 of size 3, and so on), checks the bench's fold
+  against them and against hash 0x12F0 at size 16, and probes the top of the
+  next-hop space at the hashes that fold to 0xC000 and 0x3FFF.
+* The group checks of ``group_levels``, ``group_resets`` and ``sizes`` look up
+  the hashes that fold to 0x0000 and 0xFFFF, besides a random one.
+* ``spread`` keeps its sweeps (4,096 hashes of the form 16 i + offset for every
+  size, and all 65,536 hashes for sizes 3 and 7) and counts each member over its
+  range of g. The fold keeps the low byte, so the sampled hashes fold onto the
+  same set of values, and the expected counts and the evenness bar stay as in the
+  final revision.
+* ``vectors`` replays ``tests/cases/model_vectors_eco1.hex``, which the reference
+  model writes with its rehearsal option (``make -C model vectors-eco1``). The
+  generator takes each hash that the final sequence names as g and writes the
+  hash that folds to it, so the records are the final revision's with their
+  hashes folded. The model's tests fail the file when it is replayed with the
+  interim mapping.
+
+``signoff run signoff/lpm_pipe_eco1.toml --only lock,design,bench,coverage,mutants``
+and the same run on ``signoff/lpm_top_eco1.toml`` gave these results.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - partition
+     - top
+   * - bench, twelve runs
+     - all pass
+     - all pass
+   * - lines
+     - 99.5% (429 of 431)
+     - 99.7% (1,410 of 1,414)
+   * - branches
+     - 99.0% (99 of 100)
+     - 97.9% (517 of 528)
+   * - mutants, all (bar 26 of 30)
+     - 29 caught
+     - 25 caught, 2 proved equivalent, 1 set aside (fails)
+   * - mutants, control (bar 14 of 20)
+     - 18 caught
+     - 18 caught, 2 proved equivalent
+
+The survivors are the final revision's under the same numbers, in logic that the
+rehearsal does not touch: 16, 98 and 105 in the partition, and 2, 12, 19, 29 and
+30 with control mutants 102 and 104 in the top. The top therefore stays one
+short of its bar, as the final top does. The top's draw put one mutant in the
+fold (25, ``folded[8]`` inverted), which ``group_levels`` catches, and the
+partition's draw put none there. A copy of the module with a single fault in
+the fold, each XOR output inverted and each XOR dropped in turn (16 faults), was
+therefore run through ``sizes``, ``spread``, ``group_levels``, ``group_resets``
+and ``vectors`` under Verilator, and every one of those 80 runs failed.
+
+The bench tells the two mappings apart. Two builds from the sign-off command's
+build line, one with the final revision's bench on the rehearsal RTL and one the
+other way round, failed ``+test=review +final=sizes``, ``+test=vectors`` and
+``+test=tenants +final=spread``, each at the first group lookup whose hash the
+two mappings send to different members (in ``sizes``, 10.1.2.9 answered next
+hop 1000 where 1001 was expected). Under the simulator,
+the rehearsal bench passes ``sizes``, ``spread``, ``vectors``, ``group_levels``
+and ``workload`` on the rehearsal RTL, and the final revision's bench fails
+``sizes`` on it in the same way. The other runs were not repeated under the
+simulator, and gate-level simulation, equivalence and timing of the rehearsal
+were not part of these runs.

@@ -52,8 +52,22 @@ class Group:
     number: int
 
 
-def member_select(flow_hash, size):
-    """Interim hash-to-member mapping, until the hash definition is approved."""
+# The interim mapping stands until the hash definition is approved. The rehearsal
+# mapping folds the hash first, as a late change to the member select might.
+MAPPINGS = ("interim", "rehearsal")
+
+
+def fold_hash(flow_hash):
+    """High byte XOR low byte, above the low byte; the fold is its own inverse."""
+    return ((((flow_hash >> 8) ^ flow_hash) & 0xFF) << 8) | (flow_hash & 0xFF)
+
+
+def member_select(flow_hash, size, mapping="interim"):
+    """Member of a group of 1 to 16 next hops for a 16-bit flow hash."""
+    if mapping == "rehearsal":
+        flow_hash = fold_hash(flow_hash)
+    elif mapping != "interim":
+        raise ValueError(f"unknown member mapping {mapping!r}")
     return (flow_hash * size) >> 16
 
 
@@ -159,9 +173,12 @@ class Route:
 
 
 class LpmModel:
-    def __init__(self, short_entries=SHORT_ENTRIES, ecmp=False):
+    def __init__(self, short_entries=SHORT_ENTRIES, ecmp=False, mapping="interim"):
+        if mapping not in MAPPINGS:
+            raise ValueError(f"unknown member mapping {mapping!r}")
         self.short_entries = short_entries
         self.ecmp = ecmp
+        self.mapping = mapping
 
         # A core reset empties the groups but keeps their bases, which an
         # empty group never reads.
@@ -460,7 +477,7 @@ class LpmModel:
             size = self.group_size[value.number]
             if size == 0:
                 return LEVEL_MISS, 0
-            member = member_select(flow_hash, size)
+            member = member_select(flow_hash, size, self.mapping)
             return level_of(best.length), self.group_base[value.number] + member
 
         row = self.tenants.get(tenant, TenantRow())
