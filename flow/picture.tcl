@@ -13,8 +13,24 @@ if {[info exists ::env(PARTITION_VIEWS)]} {
 read_def $::env(PICTURE_DEF)
 
 # cells and macros over the grid's straps, without the rails
-gui::show [join [list \
-  "gui::fit" \
-  "gui::set_display_controls {Nets/Power} visible false" \
-  "gui::set_display_controls {Nets/Ground} visible false" \
-  "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"] "; "] false
+set commands [list "gui::fit" "gui::set_display_controls {Nets/Power} visible false" \
+  "gui::set_display_controls {Nets/Ground} visible false"]
+
+# spares (PICTURE_CELLS, a pattern) and the nets of a change (PICTURE_NETS, a file of names) stand out, over
+# the cells alone where the signal routes would hide them
+if {[info exists ::env(PICTURE_CELLS)]} {
+  lappend commands "gui::set_display_controls {Nets/Signal} visible false" \
+    "select -type Inst -name $::env(PICTURE_CELLS) -highlight 0"
+}
+if {[info exists ::env(PICTURE_NETS)]} {
+  set names [open $::env(PICTURE_NETS)]
+  foreach name [split [string trim [read $names]] \n] {
+    lappend commands "select -type Net -name [list [string trim $name]] -highlight 1"
+  }
+  close $names
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend commands "gui::zoom_to $::env(PICTURE_AREA)"
+}
+lappend commands "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"
+gui::show [join $commands "; "] false
