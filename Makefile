@@ -215,7 +215,7 @@ CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing check-mutant-proof
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-scan-pipe-eco1 \
-	check-flat-timing-eco1
+	check-flat-timing-eco1 check-eco-refusal
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -278,5 +278,17 @@ check-scan-pipe-eco1: eco1
 check-flat-timing-eco1: eco1
 	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(ECO1)/lpm_top/6_final.v --partition-netlist $(ECO1)/lpm_pipe/6_final.v \
 		--top-spef $(ECO1)/lpm_top/6_final.spef --partition-spef $(ECO1)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing_eco1
+
+# The ECO stage must stop on a patch that asks for more spares of a kind than the partition holds.
+ECO_REFUSAL := $(CHECKS)/eco_refusal
+check-eco-refusal: eco1
+	rm -rf $(ECO_REFUSAL) && mkdir -p $(ECO_REFUSAL)/reports
+	if (cd $(ECO_REFUSAL) && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(ECO_REFUSAL)) REPORTS=$(abspath $(ECO_REFUSAL))/reports \
+		CONSTRAINTS=$(ROOT)/constraints/lpm_pipe CORNERS="$(CORNERS)" START=$(OUT)/final/lpm_pipe/6_final.odb \
+		START_SPEF=$(OUT)/final/lpm_pipe/6_final.spef PATCH=$(ROOT)/tests/cases/checks/eco_spares_exhausted.tcl \
+		SYNTH_NETLIST=$(OUT)/eco1/lpm_pipe/1_synth.v $(LAYOUT) $(ROOT)/flow/lpm_pipe/eco_change.tcl > eco.log 2>&1); then \
+		echo "eco refusal: the stage took a patch that the spares can't serve"; exit 1; fi
+	grep -E 'no free spare offers' $(ECO_REFUSAL)/eco.log || { tail -5 $(ECO_REFUSAL)/eco.log; exit 1; }
+	test ! -e $(ECO_REFUSAL)/6_final.odb
 
 include ci.mk

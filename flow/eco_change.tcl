@@ -112,7 +112,7 @@ proc spare_gate {function connections output_name} {
     }
   }
   if {$best eq ""} {
-    error "eco: the patch asks for a $function and no free spare offers one ($offered spares of it, all in use)"
+    error "eco: the patch asks for $function, and no free spare offers it ($offered spares of it, all in use)"
   }
 
   $best setDoNotTouch 0

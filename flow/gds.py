@@ -64,5 +64,8 @@ for name in empty:
 if empty:
     print("gds: left empty, as the kit has no layout for them: " + ", ".join(empty))
 
-layout.write(out)
+# no timestamp, so that the same layout gives the same file
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"gds: wrote {out}, top cell {design.name}, {len(placed)} cell types")
