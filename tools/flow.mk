@@ -52,7 +52,7 @@ define inputs
 		&& if cmp -s $$new $@; then rm $$new; else mv $$new $@ && echo "$(@F): inputs changed"; fi
 endef
 
-# $(call layout,LEVEL,SCRIPT,LOG,VARIABLES); LEVEL may sit in a folder of the build, as eco1/lpm_pipe
+# $(call layout,LEVEL,SCRIPT,LOG,VARIABLES); LEVEL may sit in a folder of the build, as $(ECO)/lpm_pipe
 define layout
 	(cd $(BUILD)/$(1) && FLOW_DIR=$(ROOT)/flow RESULTS=$(OUT)/$(1) \
 	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(notdir $(1)) HOOKS=$(HOOKS) $(4) \
@@ -249,45 +249,47 @@ $(TOP)/views.inputs: FORCE $(TOP)/6_final.odb $(VIEW_FILES)
 $(TOP_VIEW_FILES) &: $(TOP)/views.inputs
 	$(call views,lpm_top,$(call level_env,lpm_top))
 
-# Functional ECO of the member-select rehearsal on the final partition's routed database (FINAL): the changed
-# RTL synthesized alone, the patch onto spares, and the final top's own layout timed with the new views. The
-# stage takes the final revision's databases as they are and never rebuilds them.
-ECO1_PIPE := $(BUILD)/eco1/lpm_pipe
-ECO1_TOP := $(BUILD)/eco1/lpm_top
-ECO1_VIEW_FILES := $(addprefix $(ECO1_PIPE)/views/,lpm_pipe.lef lpm_pipe_slow.lib lpm_pipe_typical.lib lpm_pipe_fast.lib)
-ECO1_PATCH := eco/eco1_patch.tcl
+# Functional ECO on the final partition's routed database (FINAL): the changed RTL synthesized alone, the patch
+# onto spares, and the final top's own layout timed with the new views. The stage takes the final revision's
+# databases as they are and never rebuilds them. ECO names the change: its patches are eco/ECO_*, its build
+# build/ECO; eco1 is the member-select rehearsal.
+ECO ?= eco1
+ECO_PIPE := $(BUILD)/$(ECO)/lpm_pipe
+ECO_TOP := $(BUILD)/$(ECO)/lpm_top
+ECO_VIEW_FILES := $(addprefix $(ECO_PIPE)/views/,lpm_pipe.lef lpm_pipe_slow.lib lpm_pipe_typical.lib lpm_pipe_fast.lib)
+ECO_PATCH := eco/$(ECO)_patch.tcl
 
-$(ECO1_PIPE)/6_final.inputs: FORCE
-	$(call inputs,$(ECO1_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
-		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO1_PATCH) constraints/lpm_pipe/func.sdc,)
+$(ECO_PIPE)/6_final.inputs: FORCE
+	$(call inputs,$(ECO_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
+		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO_PATCH) constraints/lpm_pipe/func.sdc,)
 
-$(ECO1_PIPE)/6_final.odb: $(ECO1_PIPE)/6_final.inputs
-	$(call layout,eco1/lpm_pipe,flow/lpm_pipe/eco_change.tcl,6_final,CORNERS="$(CORNERS)" \
+$(ECO_PIPE)/6_final.odb: $(ECO_PIPE)/6_final.inputs
+	$(call layout,$(ECO)/lpm_pipe,flow/lpm_pipe/eco_change.tcl,6_final,CORNERS="$(CORNERS)" \
 		START=$(OUT)/final/lpm_pipe/6_final.odb START_SPEF=$(OUT)/final/lpm_pipe/6_final.spef \
-		PATCH=$(ROOT)/$(ECO1_PATCH) SYNTH_NETLIST=$(OUT)/eco1/lpm_pipe/1_synth.v)
-	grep -E '^eco:' $(ECO1_PIPE)/logs/6_final.log
+		PATCH=$(ROOT)/$(ECO_PATCH) SYNTH_NETLIST=$(OUT)/$(ECO)/lpm_pipe/1_synth.v)
+	grep -E '^eco:' $(ECO_PIPE)/logs/6_final.log
 
-$(ECO1_PIPE)/6_final.gds: $(ECO1_PIPE)/6_final.odb flow/gds.py
-	$(call stream,$(ECO1_PIPE),,)
+$(ECO_PIPE)/6_final.gds: $(ECO_PIPE)/6_final.odb flow/gds.py
+	$(call stream,$(ECO_PIPE),,)
 
-$(ECO1_PIPE)/views.inputs: FORCE $(ECO1_PIPE)/6_final.odb
-	$(call inputs,$(ECO1_PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
+$(ECO_PIPE)/views.inputs: FORCE $(ECO_PIPE)/6_final.odb
+	$(call inputs,$(ECO_PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
 
-$(ECO1_VIEW_FILES) &: $(ECO1_PIPE)/views.inputs
-	$(call views,eco1/lpm_pipe,)
+$(ECO_VIEW_FILES) &: $(ECO_PIPE)/views.inputs
+	$(call views,$(ECO)/lpm_pipe,)
 
-$(ECO1_TOP)/6_final.inputs: FORCE $(ECO1_VIEW_FILES)
+$(ECO_TOP)/6_final.inputs: FORCE $(ECO_VIEW_FILES)
 	$(call inputs,$(FINAL)/lpm_top/6_final.odb $(FINAL)/lpm_top/6_final.spef $(FLOW_COMMON) flow/eco_top.tcl \
-		constraints/lpm_top/func.sdc $(ECO1_VIEW_FILES),)
+		constraints/lpm_top/func.sdc $(ECO_VIEW_FILES),)
 
-$(ECO1_TOP)/6_final.odb: $(ECO1_TOP)/6_final.inputs
-	$(call layout,eco1/lpm_top,flow/eco_top.tcl,6_final,CORNERS="$(CORNERS)" PARTITION_VIEWS=$(OUT)/eco1/lpm_pipe/views \
+$(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.inputs
+	$(call layout,$(ECO)/lpm_top,flow/eco_top.tcl,6_final,CORNERS="$(CORNERS)" PARTITION_VIEWS=$(OUT)/$(ECO)/lpm_pipe/views \
 		START=$(OUT)/final/lpm_top/6_final.odb START_SPEF=$(OUT)/final/lpm_top/6_final.spef)
-	cp $(FINAL)/lpm_top/6_final.spef $(ECO1_TOP)/6_final.spef
-	grep -E '^eco:' $(ECO1_TOP)/logs/6_final.log
+	cp $(FINAL)/lpm_top/6_final.spef $(ECO_TOP)/6_final.spef
+	grep -E '^eco:' $(ECO_TOP)/logs/6_final.log
 
-$(ECO1_TOP)/6_final.gds: $(ECO1_TOP)/6_final.odb $(ECO1_PIPE)/6_final.gds flow/gds.py
-	$(call stream,$(ECO1_TOP),$(OUT)/eco1/lpm_pipe/views/lpm_pipe.lef,$(OUT)/eco1/lpm_pipe/6_final.gds)
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_PIPE)/6_final.gds flow/gds.py
+	$(call stream,$(ECO_TOP),$(OUT)/$(ECO)/lpm_pipe/views/lpm_pipe.lef,$(OUT)/$(ECO)/lpm_pipe/6_final.gds)
 
 # pictures of the placed and final levels
 $(BUILD)/%.png: $(BUILD)/%.odb flow/picture.tcl
