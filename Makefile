@@ -11,18 +11,18 @@ all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final
 # the README's pictures of the final levels, coarser than the build's, the final partition's spares and the
 # rehearsal's changed nets; generated, committed with this rule
 .PHONY: doc-pictures
-doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco1
+doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco
 	PICTURE_DEF=$(PIPE)/6_final.def PICTURE_PNG=doc/lpm_pipe.png PICTURE_RESOLUTION=0.12 \
 		$(DRAW) flow/picture.tcl > $(PIPE)/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/lpm_top.png PICTURE_RESOLUTION=0.3 \
 		PARTITION_VIEWS=$(OUT)/lpm_pipe/views $(DRAW) flow/picture.tcl > $(TOP)/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(FINAL)/lpm_pipe/6_final.def PICTURE_PNG=doc/lpm_pipe_spares.png PICTURE_RESOLUTION=0.12 \
 		PICTURE_CELLS='spare_*' $(DRAW) flow/picture.tcl > $(FINAL)/lpm_pipe/logs/doc_picture_spares.log 2>&1
-	PICTURE_DEF=$(ECO1)/lpm_pipe/6_final.def PICTURE_PNG=doc/lpm_pipe_eco1.png PICTURE_RESOLUTION=0.03 \
-		PICTURE_CELLS='spare_d00_*' PICTURE_NETS=$(ECO1)/lpm_pipe/reports/6_final.changed_nets.txt \
-		PICTURE_AREA="$$(cat $(ECO1)/lpm_pipe/reports/6_final.eco_area.txt)" \
-		$(DRAW) flow/picture.tcl > $(ECO1)/lpm_pipe/logs/doc_picture.log 2>&1
-	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_eco1.png
+	PICTURE_DEF=$(ECO_BUILD)/lpm_pipe/6_final.def PICTURE_PNG=doc/lpm_pipe_$(ECO).png PICTURE_RESOLUTION=0.03 \
+		PICTURE_CELLS='spare_d00_*' PICTURE_NETS=$(ECO_BUILD)/lpm_pipe/reports/6_final.changed_nets.txt \
+		PICTURE_AREA="$$(cat $(ECO_BUILD)/lpm_pipe/reports/6_final.eco_area.txt)" \
+		$(DRAW) flow/picture.tcl > $(ECO_BUILD)/lpm_pipe/logs/doc_picture.log 2>&1
+	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_$(ECO).png
 
 # final revision: the patches in eco/ applied to a copy of the RTL and bench, laid out from the base's floorplan
 FINAL := $(BUILD)/final
@@ -48,29 +48,30 @@ final-pipe: final-src $(PIPE)/2_1_floorplan.odb
 final-top: final-pipe $(TOP)/2_1_floorplan.odb
 	$(FINAL_MAKE) top-gds
 
-# member-select rehearsal: the patches in eco/ applied to a copy of the final revision's RTL and bench
-ECO1 := $(BUILD)/eco1
-ECO1_SRC := $(ECO1)/src
-ECO1_PATCHES := eco/eco1_rtl.patch eco/eco1_bench.patch
-.PHONY: eco1-src
+# a functional ECO (ECO, the member-select rehearsal eco1 unless set): the patches in eco/ applied to a copy of
+# the final revision's RTL and bench
+ECO_BUILD := $(BUILD)/$(ECO)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_PATCHES := eco/$(ECO)_rtl.patch eco/$(ECO)_bench.patch
+.PHONY: eco-src
 
-eco1-src: final-src
-	@mkdir -p $(ECO1)
-	@{ sha256sum $(ECO1_PATCHES) $$(find $(FINAL_SRC) -type f | sort); } | sha256sum > $(ECO1)/src.inputs.new
-	@if cmp -s $(ECO1)/src.inputs.new $(ECO1)/src.inputs && test -d $(ECO1_SRC); then rm $(ECO1)/src.inputs.new; \
-	else rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC) && cp -r $(FINAL_SRC)/rtl $(FINAL_SRC)/tb $(ECO1_SRC)/ \
-		&& for patch in $(ECO1_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO1_SRC) < $$patch || exit 1; done \
-		&& mv $(ECO1)/src.inputs.new $(ECO1)/src.inputs && echo "eco1-src: patched copy in $(ECO1_SRC)"; fi
+eco-src: final-src
+	@mkdir -p $(ECO_BUILD)
+	@{ sha256sum $(ECO_PATCHES) $$(find $(FINAL_SRC) -type f | sort); } | sha256sum > $(ECO_BUILD)/src.inputs.new
+	@if cmp -s $(ECO_BUILD)/src.inputs.new $(ECO_BUILD)/src.inputs && test -d $(ECO_SRC); then rm $(ECO_BUILD)/src.inputs.new; \
+	else rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC) && cp -r $(FINAL_SRC)/rtl $(FINAL_SRC)/tb $(ECO_SRC)/ \
+		&& for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $$patch || exit 1; done \
+		&& mv $(ECO_BUILD)/src.inputs.new $(ECO_BUILD)/src.inputs && echo "eco-src: patched copy in $(ECO_SRC)"; fi
 
-# the rehearsal laid out: the changed RTL synthesized, the patch on the final partition, the final top with its views
-ECO1_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO1) RTL_DIR=$(ECO1_SRC)/rtl
-.PHONY: eco1 eco1-synth
+# the change laid out: the changed RTL synthesized, the patch on the final partition, the final top with its views
+ECO_MAKE = $(MAKE) --no-print-directory BUILD=$(ECO_BUILD) RTL_DIR=$(ECO_SRC)/rtl
+.PHONY: eco eco-synth
 
-eco1: final-top eco1-synth
-	$(MAKE) --no-print-directory $(ECO1_TOP)/6_final.gds $(ECO1_VIEW_FILES)
+eco: final-top eco-synth
+	$(MAKE) --no-print-directory $(ECO_TOP)/6_final.gds $(ECO_VIEW_FILES)
 
-eco1-synth: eco1-src
-	$(ECO1_MAKE) $(ECO1)/lpm_pipe/1_synth.v
+eco-synth: eco-src
+	$(ECO_MAKE) $(ECO_BUILD)/lpm_pipe/1_synth.v
 
 # hand-off of both revisions: the top's GDS, both levels' netlists, SPEF, constraints by mode, sign-off
 # timing reports, the scan-enable tree's timing in shift mode at SS and FF, and the top's LEF and Liberty for
@@ -128,8 +129,8 @@ endef
 
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
-SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final signoff-run-pipe-eco1 \
-	signoff-run-top-eco1
+SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final signoff-run-pipe-$(ECO) \
+	signoff-run-top-$(ECO)
 .PHONY: $(SIGNOFF_RUNS)
 
 signoff-pipe-quick: $(PIPE)/6_final.gds
@@ -160,11 +161,11 @@ signoff-run-pipe-final:
 signoff-run-top-final:
 	signoff run signoff/lpm_top_final.toml -j $(SIGNOFF_JOBS)
 
-signoff-run-pipe-eco1:
-	signoff run signoff/lpm_pipe_eco1.toml -j $(SIGNOFF_JOBS)
+signoff-run-pipe-$(ECO):
+	signoff run signoff/lpm_pipe_$(ECO).toml -j $(SIGNOFF_JOBS)
 
-signoff-run-top-eco1:
-	signoff run signoff/lpm_top_eco1.toml -j $(SIGNOFF_JOBS)
+signoff-run-top-$(ECO):
+	signoff run signoff/lpm_top_$(ECO).toml -j $(SIGNOFF_JOBS)
 
 # Both revisions and the rehearsal are built first, one after the other, and each build is a step of its own
 # in the summary. The three are then signed off side by side, partition before top, and the own checks run
@@ -172,9 +173,9 @@ signoff-run-top-eco1:
 # so no make in them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step
 # runs even after a failure, each verdict is printed with the command's last line, and the run fails at the
 # end if any step failed.
-BUILD_STEPS := build-base build-final build-eco1
+BUILD_STEPS := build-base build-final build-$(ECO)
 SIGNOFF_CHAINS := signoff-run-pipe,signoff-run-top signoff-run-pipe-final,signoff-run-top-final \
-	signoff-run-pipe-eco1,signoff-run-top-eco1
+	signoff-run-pipe-$(ECO),signoff-run-top-$(ECO)
 VERDICTS := $(BUILD)/verdicts
 .PHONY: $(BUILD_STEPS)
 
@@ -182,7 +183,7 @@ build-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
 
 build-final: final
 
-build-eco1: eco1
+build-$(ECO): eco
 
 signoff:
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
@@ -214,8 +215,8 @@ signoff:
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing check-mutant-proof
-CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-scan-pipe-eco1 \
-	check-flat-timing-eco1 check-eco-refusal
+CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-scan-pipe-$(ECO) \
+	check-flat-timing-$(ECO) check-eco-refusal
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -270,23 +271,23 @@ check-identity: $(TOP)/6_final.gds final-top
 		--base-partition $(PIPE)/6_final.def --final-partition $(FINAL)/lpm_pipe/6_final.def \
 		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef
 
-# the rehearsal: its partition's chains, and flat timing of the final top with it
-check-scan-pipe-eco1: eco1
-	scripts/scan_shift --top lpm_pipe --netlist $(ECO1)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
-		--build $(CHECKS)/scan_pipe_eco1
+# the change: its partition's chains, and flat timing of the final top with it
+check-scan-pipe-$(ECO): eco
+	scripts/scan_shift --top lpm_pipe --netlist $(ECO_BUILD)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
+		--build $(CHECKS)/scan_pipe_$(ECO)
 
-check-flat-timing-eco1: eco1
-	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(ECO1)/lpm_top/6_final.v --partition-netlist $(ECO1)/lpm_pipe/6_final.v \
-		--top-spef $(ECO1)/lpm_top/6_final.spef --partition-spef $(ECO1)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing_eco1
+check-flat-timing-$(ECO): eco
+	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(ECO_BUILD)/lpm_top/6_final.v --partition-netlist $(ECO_BUILD)/lpm_pipe/6_final.v \
+		--top-spef $(ECO_BUILD)/lpm_top/6_final.spef --partition-spef $(ECO_BUILD)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing_$(ECO)
 
 # The ECO stage must stop on a patch that asks for more spares of a kind than the partition holds.
 ECO_REFUSAL := $(CHECKS)/eco_refusal
-check-eco-refusal: eco1
+check-eco-refusal: eco
 	rm -rf $(ECO_REFUSAL) && mkdir -p $(ECO_REFUSAL)/reports
 	if (cd $(ECO_REFUSAL) && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(ECO_REFUSAL)) REPORTS=$(abspath $(ECO_REFUSAL))/reports \
 		CONSTRAINTS=$(ROOT)/constraints/lpm_pipe CORNERS="$(CORNERS)" START=$(OUT)/final/lpm_pipe/6_final.odb \
 		START_SPEF=$(OUT)/final/lpm_pipe/6_final.spef PATCH=$(ROOT)/tests/cases/checks/eco_spares_exhausted.tcl \
-		SYNTH_NETLIST=$(OUT)/eco1/lpm_pipe/1_synth.v $(LAYOUT) $(ROOT)/flow/lpm_pipe/eco_change.tcl > eco.log 2>&1); then \
+		SYNTH_NETLIST=$(OUT)/$(ECO)/lpm_pipe/1_synth.v $(LAYOUT) $(ROOT)/flow/lpm_pipe/eco_change.tcl > eco.log 2>&1); then \
 		echo "eco refusal: the stage took a patch that the spares can't serve"; exit 1; fi
 	grep -E 'no free spare offers' $(ECO_REFUSAL)/eco.log || { tail -5 $(ECO_REFUSAL)/eco.log; exit 1; }
 	test ! -e $(ECO_REFUSAL)/6_final.odb

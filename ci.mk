@@ -3,7 +3,7 @@
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
 CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final \
-	ci-function-pipe-eco1 ci-function-top-eco1 ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
+	ci-function-pipe-$(ECO) ci-function-top-$(ECO) ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -39,12 +39,12 @@ ci-function-pipe-final: final-src
 ci-function-top-final: final-src
 	$(SIGNOFF) run signoff/lpm_top_final.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_final_function
 
-# and on the member-select rehearsal's copy
-ci-function-pipe-eco1: eco1-src
-	$(SIGNOFF) run signoff/lpm_pipe_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_pipe_eco1_function
+# and on the functional ECO's copy (the member-select rehearsal)
+ci-function-pipe-$(ECO): eco-src
+	$(SIGNOFF) run signoff/lpm_pipe_$(ECO).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_pipe_$(ECO)_function
 
-ci-function-top-eco1: eco1-src
-	$(SIGNOFF) run signoff/lpm_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_eco1_function
+ci-function-top-$(ECO): eco-src
+	$(SIGNOFF) run signoff/lpm_top_$(ECO).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_$(ECO)_function
 
 # floorplan and scan targets of the placed partition with its spares
 ci-floorplan: ci-flow

@@ -19,8 +19,8 @@ set commands [list "gui::fit" "gui::set_display_controls {Nets/Power} visible fa
 # spares (PICTURE_CELLS, a pattern) and the nets of a change (PICTURE_NETS, a file of names) stand out, over
 # the cells alone where the signal routes would hide them
 if {[info exists ::env(PICTURE_CELLS)]} {
-  lappend commands "gui::set_display_controls {Nets/Signal} visible false" \
-    "select -type Inst -name $::env(PICTURE_CELLS) -highlight 0"
+  lappend commands "gui::set_display_controls {Nets/*} visible false" \
+    "gui::set_display_controls {Shape Types/Routing/*} visible false" "select -type Inst -name $::env(PICTURE_CELLS) -highlight 0"
 }
 if {[info exists ::env(PICTURE_NETS)]} {
   set names [open $::env(PICTURE_NETS)]
@@ -29,8 +29,9 @@ if {[info exists ::env(PICTURE_NETS)]} {
   }
   close $names
 }
+set area {}
 if {[info exists ::env(PICTURE_AREA)]} {
-  lappend commands "gui::zoom_to $::env(PICTURE_AREA)"
+  set area [list -area $::env(PICTURE_AREA)]
 }
-lappend commands "save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)"
+lappend commands "save_image -resolution $::env(PICTURE_RESOLUTION) $area $::env(PICTURE_PNG)"
 gui::show [join $commands "; "] false
