@@ -97,6 +97,12 @@ seed. The testbench reads it with ``$readmemh`` into 160-bit records, one record
 of 40 hex digits per line. Lines that start with ``//`` are comments, and the
 first one names the generator. The file holds at most 4096 records.
 
+The final revision's vectors come from ``model/gen_vectors_final.py``
+(``tests/cases/model_vectors_final.hex``). With ``--mapping rehearsal`` the same
+generator writes the member-select rehearsal's vectors
+(``tests/cases/model_vectors_eco1.hex``), in which the model takes the member
+from the folded hash. The interim mapping is the model's default.
+
 .. list-table::
    :header-rows: 1
 
@@ -447,6 +453,8 @@ Running the models
    * - ``make -C model check-vectors``
      - generates the file twice in the build folder and compares both with the
        committed one
+   * - ``make -C model vectors-final``, ``vectors-eco1``, ``check-vectors-final``, ``check-vectors-eco1``
+     - the same for the final revision's and the rehearsal's vectors
    * - ``make -C model murphi``
      - ``model/murphi/run.sh``, in which each model must pass and each variant
        must fail with its own message

@@ -6,8 +6,14 @@ set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)/shift.sdc
 set_propagated_clock [all_clocks]
 
-# SE pins of the scan flip-flops and clock gates, and at the top each partition's scan_en pin
-set loads [get_pins -hierarchical */SE]
+# SE pins of the scan flip-flops and clock gates, but the spares' tied ones, and at the top each partition's
+# scan_en pin
+set loads {}
+foreach pin [get_pins -hierarchical */SE] {
+  if {![string match *spare_* [get_full_name $pin]]} {
+    lappend loads $pin
+  }
+}
 foreach partition [get_cells -quiet -filter "ref_name == lpm_pipe" *] {
   lappend loads [get_pins [get_name $partition]/scan_en]
 }

@@ -93,7 +93,13 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # scan-enable tree, where the mode leaves scan_en free: setup, hold and slew at every SE pin of the scan
 # flip-flops and clock gates, in ps, each with its worst pin
 if {[sta::pin_sim_logic_value [sta::find_pin scan_en]] eq "X"} {
-  set loads [get_pins -hierarchical */SE]
+  # spare flip-flops have SE tied low
+  set loads {}
+  foreach pin [get_pins -hierarchical */SE] {
+    if {![string match *spare_* [get_full_name $pin]]} {
+      lappend loads $pin
+    }
+  }
   set timed 0
   set worst [dict create setup {1e30 none} hold {1e30 none} slew {-1 none}]
   foreach pin $loads {

@@ -64,6 +64,17 @@ module scan_broken (clk,
     .SI(q11));
  BUFx2_ASAP7_75t_R out1 (.A(q12),
     .Y(scan_out[1]));
+ // a spare, which stays off the chains, and a scan flip-flop that no chain reaches
+ SDFHx1_ASAP7_75t_R spare_c00_sdfhx1_0 (.CLK(clk),
+    .D(low),
+    .QN(),
+    .SE(low),
+    .SI(low));
+ SDFHx1_ASAP7_75t_R stray (.CLK(clk),
+    .D(q12),
+    .QN(),
+    .SE(scan_en),
+    .SI(low));
  // a flip-flop without scan
  DFFHQNx1_ASAP7_75t_R plain (.CLK(clk),
     .D(q12),
