@@ -215,8 +215,8 @@ signoff:
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing check-mutant-proof
-CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-scan-pipe-$(ECO) \
-	check-flat-timing-$(ECO) check-eco-refusal
+CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-identity-$(ECO) \
+	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -271,7 +271,14 @@ check-identity: $(TOP)/6_final.gds final-top
 		--base-partition $(PIPE)/6_final.def --final-partition $(FINAL)/lpm_pipe/6_final.def \
 		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef
 
-# the change: its partition's chains, and flat timing of the final top with it
+# the change: the final top's layout unchanged, with the partition's outline and pins, its partition's chains,
+# and flat timing of the final top with it
+check-identity-$(ECO): eco
+	cmp $(FINAL)/lpm_top/6_final.def $(ECO_TOP)/6_final.def
+	scripts/check_identity --base-top $(FINAL)/lpm_top/6_final.def --final-top $(ECO_TOP)/6_final.def \
+		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(ECO_PIPE)/6_final.def \
+		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(ECO_PIPE)/views/lpm_pipe.lef
+
 check-scan-pipe-$(ECO): eco
 	scripts/scan_shift --top lpm_pipe --netlist $(ECO_BUILD)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
 		--build $(CHECKS)/scan_pipe_$(ECO)

@@ -61,8 +61,11 @@ names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
 reason = "the slave answers OKAY or SLVERR only, never EXOKAY or DECERR, so the low bit of each response is 0"
 
 # The final revision starts from the base's floorplan and keeps its outline, pins and pin order.
-# The top is the final revision's own layout, with the rehearsal partition's views in its place.
+# The top is the final revision's own layout, with the rehearsal partition's views in its place, and its DEF is
+# the final top's byte for byte. The command refuses a start that equals the final layout, so the start is the
+# final top's netlist, which judges ports, netlist and clock tree; check-identity-eco1 in make checks compares
+# the two DEFs whole, and outline, placements and pins through scripts/check_identity.
 [frozen]
-start = "build/final/lpm_top/6_final.def"
-keep = ["netlist", "placement", "base_layers", "pins", "pin_order", "outline"]
+start = "build/final/lpm_top/6_final.v"
+keep = ["ports", "netlist", "clock_tree"]
 reason = "the member-select rehearsal changes the partition alone, so the top keeps every cell, wire and pin"
