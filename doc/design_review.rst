@@ -176,7 +176,9 @@ recomputed its budgets. Two faults came back.
        either way. The 70 flip-flops that the group write could save would give
        55.0%, so the design keeps them; the placed partition routes and meets
        timing in the base outline.
-     - ``scripts/check_floorplan --revision final`` in ``make checks``
+     - ``scripts/check_floorplan --revision final`` in ``make checks``, which
+       also gives the utilization with and without the spare cells: 56.5% at
+       the start and 74.6% placed with them, 55.5% and 73.6% without
    * - F2
      - The S8 depth of 17 levels left out the fan-out of the selected size to
        the 16 partial products and the 5% OCV; at 40 ps a level the path needs
@@ -190,3 +192,29 @@ recomputed its budgets. Two faults came back.
 One remark needed no change to the plan: the constraints take ``axi_clk`` as
 aligned with ``clk`` at the pins, which the chip's divider and tree must
 guarantee. Case S4 puts a number on that requirement.
+
+A signed-off block must also take a late change without new base layers. That
+case was added to the table once both revisions had signed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The approved member select, or a fix of the update engine's state logic
+       or a pipe's stage control, would reach a signed-off level with no spare
+       cell and no flow stage that turns an RTL change into a metal-only one, so
+       every base layer would be made again.
+     - high
+     - Spare clusters in both levels of both revisions, spread by area with a
+       dense one at each expected site (specification, Spare cells), and an ECO
+       stage that patches the routed final partition onto them. Rehearsed with
+       a fold of the hash ahead of the multiply on eight spares.
+     - ``lpm_pipe_eco1`` and ``lpm_top_eco1`` sign-off (frozen base layers,
+       ``equiv`` and ``rtl`` against the changed RTL); ``check-eco-refusal``
+       in ``make checks``

@@ -92,6 +92,57 @@ static drop stays within 3% of the
 supply per rail, measured from its M7 pins, split as 2.0% inside a partition
 and 1.0% at the top. The chip's grid above M7 adds its own drop.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels of both revisions carry spare cells (``spare_*``) with their inputs
+tied low and their outputs open, as the specification's Spare cells section
+plans them. The spare flip-flops are on ``clk`` and on no scan chain. Checks of
+the chip that flag constant or unused cells should list them.
+
+The member select is interim until the hash definition is approved. The
+approved mapping is made on the routed final partition in metal only, as the
+rehearsal ``eco1`` was. Outline, pins, the base layers and the top's layout stay
+as signed off. The steps for a change named ``eco2``:
+
+1. Write the mapping into ``lpm_member_select`` of a copy of
+   ``build/final/src`` (``make final-src``), keeping its ports and a member
+   below the size for every size from 1 to 16, and save the difference as
+   ``eco/eco2_rtl.patch`` in the form of ``eco/eco1_rtl.patch``. Only that
+   module may change.
+2. Give the reference model the mapping (``member_select`` in
+   ``model/lpm_model.py``), write its vectors with ``gen_vectors_final.py``, and
+   save the final bench's matching changes (``member_of`` and the directed
+   checks of ``sizes`` and ``spread``) as ``eco/eco2_bench.patch``.
+3. Add ``designs/lpm_pipe_eco2.json``, ``designs/lpm_top_eco2.json``,
+   ``signoff/lpm_pipe_eco2.toml`` and ``signoff/lpm_top_eco2.toml`` as copies of
+   the ``eco1`` files with ``eco2`` in every path.
+4. Run ``make eco-synth ECO=eco2`` and compare its netlist with the routed one
+   (``build/final/lpm_pipe/6_final.v``) around the member select, to find the
+   smallest edit. The registers must keep their names, which the ECO stage
+   checks.
+5. Write the edit as ``eco/eco2_patch.tcl`` in the form of
+   ``eco/eco1_patch.tcl``: ``register_output`` names a register's output net,
+   ``spare_gate FUNCTION {PIN NET ...} NAME`` takes the nearest free spare of a
+   function (XNOR2, NAND2, AOI21 and so on) and gives its new output net, and
+   ``move_loads FROM TO`` moves every load of a net but the scan inputs onto
+   another.
+6. Run ``make eco ECO=eco2``. The stage prints the spares used, the loads moved,
+   the nets rerouted, the layers changed and the member select's slack before
+   and after, and stops with a message if no free spare offers a function.
+7. Run ``make signoff-run-pipe-eco2 signoff-run-top-eco2 ECO=eco2``. The
+   partition must give SIGNOFF PASS, with ``frozen`` (base layers, pins, pin
+   order, outline and the layers above M6), ``equiv`` against the changed RTL's
+   netlist and ``rtl`` against the changed RTL. The top must give the final
+   top's verdict. Then run ``make check-scan-pipe-eco2 check-flat-timing-eco2
+   check-eco-refusal ECO=eco2``, which must pass, and ``make ci ECO=eco2`` for
+   the bench, coverage and mutants of the new mapping.
+
+``make handoff`` ships the base and final revisions as built. It does not yet
+take a change from ``build/ECO``, so a change that is to ship needs its
+partition's netlist, SPEF, GDS and views and the merged top GDS copied in their
+place.
+
 Deliverables
 ------------
 

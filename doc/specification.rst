@@ -431,6 +431,131 @@ and feed the top's own grid. The 3% static IR limit per rail is shared out as
 analysis takes 2.0 mW for each fakeram_256x128 and 1.0 mW for every other
 SRAM, so 13 mW of macro power in a partition and 3 mW at the top.
 
+Spare cells
+-----------
+
+A signed-off level must be able to take a late change in metal alone, so each
+level carries spare cells. The changes we expect are the approved member select,
+which keeps the module's ports and needs XOR folds, compares and selects on the
+hash ahead of the multiply, and a fix of the update engine's state logic or of a
+pipe's stage control, which needs two-input gates, AOI and OAI gates, a select
+and, for a new state bit, a flip-flop. Every level gets the same small cluster,
+and each expected site gets a dense one.
+
+.. list-table:: Spare clusters
+   :header-rows: 1
+
+   * - cell
+     - small cluster
+     - dense, partition
+     - dense, top
+   * - NAND2x1, NOR2x1
+     - 2 each
+     - 6 each
+     - 8 each
+   * - AND2x2, OR2x2
+     - 1 each
+     - 4 and 2
+     - 4 each
+   * - INVx1
+     - 2
+     - 6
+     - 8
+   * - XOR2x1, XNOR2x1
+     - 1 each
+     - 8 each
+     - 2 each
+   * - AOI21x1, OAI21x1, AOI22x1
+     - 1 each
+     - 3 each
+     - 4 each
+   * - AO22x1, the select (with an inverter)
+     - 1
+     - 4
+     - 4
+   * - BUFx2
+     - 1
+     - 4
+     - 4
+   * - SDFHx1
+     - 1
+     - 4
+     - 6
+   * - total
+     - 16
+     - 61
+     - 62
+
+The kit has no two-input multiplexer in its 7.5-track library, so AO22 with an
+inverter on the select stands in. The cells are RVT at the sizes that synthesis
+uses, since a metal change can't swap a threshold voltage or a size. The hash
+and state registers are scan flip-flops with an inverted output only, so a fold
+of two register bits is an XNOR of their QN nets. The dense partition cluster
+therefore holds eight of each.
+
+The small clusters are spread by area, not by function. One sits in every 20 um
+square of the core that is at least half rows, at the centre of those rows, so
+a gate anywhere in the logic lies within about 14 um of a spare of each kind.
+The dense cluster sits at the centre of the member select's
+registers in the partition (``s7_hash`` and ``s8_member``, or in the base the
+response registers, beside which the final revision places the member select)
+and of the update engine's ``state`` and ``phase`` registers at the top. The
+squares follow from the floorplan alone, so both revisions get the same
+clusters.
+
+.. list-table:: Spares by level (``make checks``, floorplan check of the final DEFs)
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - spares
+     - share of the level's cells
+     - area with ties
+   * - partition
+     - 16 small, 1 dense
+     - 317
+     - 2.6% (final), 2.9% (base)
+     - 41.2 um2
+   * - top
+     - 14 small, 1 dense
+     - 286
+     - 1.6%
+     - 36.8 um2
+
+A change of the kinds above takes a few tens of gates, which a dense cluster and
+its neighbours cover, and the spread spares cover a fix anywhere else. The top's
+share is lower because its logic is spread thinly over the west column and the
+south strip, and the clusters follow the area.
+
+Every input is tied low, through a TIELOx1 for each 12 inputs, and every output
+is left open. The gates and ties are dont_touch, so that repair neither sizes nor
+removes them. The flip-flops are not, because the tree builder skips a
+dont_touch sink. They take ``clk`` before the tree is built and sit on it like
+any register. They stay off the scan chains, so that the chains keep the lengths
+for which the test program is written. A change that uses a spare flip-flop
+stitches it into a chain as part of that change.
+
+The spares are placed by a stage of their own after placement and before the
+clock tree, and legalization moves placed cells by 0.26 um on average to make
+room. In the partition they raise the starting utilization from 55.5% to 56.5%
+in the final revision (49.4% to 50.4% in the base) and the placed utilization
+from 73.6% to 74.6% (65.2% to 66.2%). At the top the placed utilization goes from
+19.6% to 19.8% (19.4% to 19.6% in the base).
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A change is made on the routed final partition by the ECO stage (``make eco``).
+The changed RTL is synthesized alone, and its registers must keep the names of
+the routed netlist. A patch script, written by hand for each change, names the
+registers and nets and asks for gates by function. The stage takes the nearest
+free spare of that function to the nets' pins, moves the loads onto its output,
+routes the changed nets incrementally and writes the partition with its views
+and GDS. It stops with a message when no free spare offers a function. No cell
+may move or change size, and the fill stays. The final top keeps its own layout
+and is timed with the changed partition's views. The integration notes give the
+steps.
+
 Final revision
 --------------
 
@@ -616,12 +741,14 @@ example, at both ends of each member's range of g.
 For size 16, hash 0x12F0 folds to 0xE2F0 and takes member 14, where the
 interim mapping gives member 1.
 
-In ``lpm_member_select`` the change is the fold alone, eight XOR2 gates between
+In ``lpm_member_select`` the change is the fold alone, eight XOR gates between
 the hash register and the multiplier, with the ports and the rest of the module
-as they are. The fold lies on the hash side of the multiply, and the hash comes
-straight from its S7 register, while the latest S8 path runs through the size
-select. We therefore expect the S8 budget above to hold, but only the
-rehearsal's own timing run can show it.
+as they are. In the routed partition they are eight XNOR2 spares, because the
+hash registers drive only their inverted outputs and the multiplier's gates
+already take the inverted hash bits. The fold lies on the hash side of the
+multiply, and the hash comes straight from its S7 register, while the latest S8
+path runs through the size select, so the S8 budget above holds (see the
+rehearsal's figures in the README).
 
 The rehearsal is kept as two patches in ``eco/``, one for ``lpm_member_select``
 and one for the bench, on top of the final revision. ``make eco1-src`` applies

@@ -458,3 +458,14 @@ and ``workload`` on the rehearsal RTL, and the final revision's bench fails
 ``sizes`` on it in the same way. The other runs were not repeated under the
 simulator, and gate-level simulation, equivalence and timing of the rehearsal
 were not part of these runs.
+
+The rehearsal's layout is checked by the sign-off of ``lpm_pipe_eco1`` and
+``lpm_top_eco1``: ``equiv`` proves the patched partition equal to the changed
+RTL's netlist, ``rtl`` to the changed RTL, ``gatesim`` runs the bench on the
+patched netlist, and ``frozen`` holds every cell, the fill, the pins and the
+layers above M6 of the final partition. ``make checks`` adds the partition's
+scan chains (``check-scan-pipe-eco1``), flat timing of the final top with the
+patched partition (``check-flat-timing-eco1``), the top's layout against the
+final top's (``check-identity-eco1``), and a patch that asks for more XNOR2
+spares than the partition holds, which the ECO stage must refuse
+(``check-eco-refusal``).

@@ -174,3 +174,15 @@ break. A figure the record does not give reads "not recorded".
      - 2,569.8 / 3,374.1 base, 2,926.7 / 3,401.8 final
      - partitions SIGNOFF PASS; tops SIGNOFF OPEN on the tool row (mutants 25 of 30); own checks 17 of 17;
        scan enable timed in shift
+   * - r16_spares_eco
+     - both revisions and the rehearsal
+     - spare stage, ECO stage, signoff run --record of six configurations
+     - +59.8 / +60.9 base, +69.9 / +87.0 final, +69.9 / +87.0 rehearsal
+     - 0
+     - +10.7 / +11.8 base, +10.2 / +11.0 final, +10.3 / +11.0 rehearsal
+     - not recorded
+     - 0 markers outside the stock classes
+     - 2,628.7 / 3,401.5 base, 2,969.9 / 3,438.1 final and rehearsal
+     - partitions and rehearsal SIGNOFF PASS (frozen 10 of 10); base top SIGNOFF PASS (the prover decided the
+       short table's mutant); final and rehearsal tops SIGNOFF OPEN on the tool row; 8 spares, 27 nets
+       changed, 562 rerouted, M1 to M6 changed

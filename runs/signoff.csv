@@ -2,60 +2,90 @@ name,figure,value
 lpm_pipe,bench_lookups_lost_per_row,4.002
 lpm_pipe,bench_lookups_per_cycle,4
 lpm_pipe,bench_max_latency_cycles,8
-lpm_pipe,cell_area_um2,2569.75
+lpm_pipe,cell_area_um2,2628.69
 lpm_pipe,core_area_um2,13361.3
 lpm_pipe,die_area_um2,13633.2
 lpm_pipe,excepted_endpoints,0
 lpm_pipe,exceptions,4
-lpm_pipe,hold_slack_ns,0.005374
+lpm_pipe,hold_slack_ns,0.01069
 lpm_pipe,period_ns,1
-lpm_pipe,power_mw,40.1812
-lpm_pipe,setup_slack_ns,0.069052
+lpm_pipe,power_mw,40.325
+lpm_pipe,setup_slack_ns,0.059778
 lpm_pipe,synth_cells,10987
 lpm_pipe,timed_endpoints,33610
-lpm_pipe,wire_length_um,196795
+lpm_pipe,wire_length_um,197418
+lpm_pipe_eco1,bench_lookups_lost_per_row,4.008
+lpm_pipe_eco1,bench_lookups_per_cycle,4
+lpm_pipe_eco1,bench_max_latency_cycles,10
+lpm_pipe_eco1,cell_area_um2,2969.87
+lpm_pipe_eco1,core_area_um2,13361.3
+lpm_pipe_eco1,die_area_um2,13633.2
+lpm_pipe_eco1,excepted_endpoints,0
+lpm_pipe_eco1,exceptions,4
+lpm_pipe_eco1,hold_slack_ns,0.010297
+lpm_pipe_eco1,period_ns,1
+lpm_pipe_eco1,power_mw,41.1106
+lpm_pipe_eco1,setup_slack_ns,0.069914
+lpm_pipe_eco1,synth_cells,12366
+lpm_pipe_eco1,timed_endpoints,37963
+lpm_pipe_eco1,wire_length_um,207122
 lpm_pipe_final,bench_lookups_lost_per_row,4.008
 lpm_pipe_final,bench_lookups_per_cycle,4
 lpm_pipe_final,bench_max_latency_cycles,10
-lpm_pipe_final,cell_area_um2,2926.75
+lpm_pipe_final,cell_area_um2,2969.87
 lpm_pipe_final,core_area_um2,13361.3
 lpm_pipe_final,die_area_um2,13633.2
 lpm_pipe_final,excepted_endpoints,0
 lpm_pipe_final,exceptions,4
-lpm_pipe_final,hold_slack_ns,0.006363
+lpm_pipe_final,hold_slack_ns,0.010231
 lpm_pipe_final,period_ns,1
-lpm_pipe_final,power_mw,40.9077
-lpm_pipe_final,setup_slack_ns,0.036371
+lpm_pipe_final,power_mw,41.105
+lpm_pipe_final,setup_slack_ns,0.069915
 lpm_pipe_final,synth_cells,12379
 lpm_pipe_final,timed_endpoints,37963
-lpm_pipe_final,wire_length_um,205835
+lpm_pipe_final,wire_length_um,207093
 lpm_top,bench_lookups_lost_per_row,4.002
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_max_latency_cycles,8
-lpm_top,cell_area_um2,3374.07
+lpm_top,cell_area_um2,3401.54
 lpm_top,core_area_um2,76116.5
 lpm_top,die_area_um2,76745.4
 lpm_top,excepted_endpoints,2351
 lpm_top,exceptions,5
-lpm_top,hold_slack_ns,0.011785
+lpm_top,hold_slack_ns,0.011845
 lpm_top,period_ns,1
-lpm_top,power_mw,176.345
-lpm_top,setup_slack_ns,0.104219
+lpm_top,power_mw,176.958
+lpm_top,setup_slack_ns,0.060913
 lpm_top,synth_cells,17680
 lpm_top,timed_endpoints,38871
-lpm_top,wire_length_um,266872
+lpm_top,wire_length_um,267980
+lpm_top_eco1,bench_lookups_lost_per_row,4.008
+lpm_top_eco1,bench_lookups_per_cycle,4
+lpm_top_eco1,bench_max_latency_cycles,10
+lpm_top_eco1,cell_area_um2,3438.14
+lpm_top_eco1,core_area_um2,76116.5
+lpm_top_eco1,die_area_um2,76745.4
+lpm_top_eco1,excepted_endpoints,2357
+lpm_top_eco1,exceptions,5
+lpm_top_eco1,hold_slack_ns,0.011018
+lpm_top_eco1,period_ns,1
+lpm_top_eco1,power_mw,180.206
+lpm_top_eco1,setup_slack_ns,0.087042
+lpm_top_eco1,synth_cells,17859
+lpm_top_eco1,timed_endpoints,39105
+lpm_top_eco1,wire_length_um,270237
 lpm_top_final,bench_lookups_lost_per_row,4.008
 lpm_top_final,bench_lookups_per_cycle,4
 lpm_top_final,bench_max_latency_cycles,10
-lpm_top_final,cell_area_um2,3401.81
+lpm_top_final,cell_area_um2,3438.14
 lpm_top_final,core_area_um2,76116.5
 lpm_top_final,die_area_um2,76745.4
 lpm_top_final,excepted_endpoints,2357
 lpm_top_final,exceptions,5
-lpm_top_final,hold_slack_ns,0.008919
+lpm_top_final,hold_slack_ns,0.011018
 lpm_top_final,period_ns,1
-lpm_top_final,power_mw,179.341
-lpm_top_final,setup_slack_ns,0.104748
+lpm_top_final,power_mw,180.183
+lpm_top_final,setup_slack_ns,0.087042
 lpm_top_final,synth_cells,17859
 lpm_top_final,timed_endpoints,39105
-lpm_top_final,wire_length_um,269964
+lpm_top_final,wire_length_um,270237
