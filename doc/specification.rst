@@ -747,8 +747,10 @@ as they are. In the routed partition they are eight XNOR2 spares, because the
 hash registers drive only their inverted outputs and the multiplier's gates
 already take the inverted hash bits. The fold lies on the hash side of the
 multiply, and the hash comes straight from its S7 register, while the latest S8
-path runs through the size select, so the S8 budget above holds (see the
-rehearsal's figures in the README).
+path runs through the size select, so the S8 budget above holds. The ECO
+stage's own timing of the routed partition gives the paths into the member
+registers +85.3 ps at SS before the change and +85.1 ps after, while the paths
+from the hash registers go from +328.5 to +267.7 ps.
 
 The rehearsal is kept as two patches in ``eco/``, one for ``lpm_member_select``
 and one for the bench, on top of the final revision. ``make eco1-src`` applies

@@ -14,37 +14,88 @@ one of 16 next-hop groups, and the request's flow hash picks the member).
 The top, routed: the west column with the AXI4-Lite slave, command buffer,
 shadows and update engine, the four partitions with 6 um channels, and the
 update bus in the south strip. The partition is shown in `doc/lpm_pipe.png`.
-Both pictures are made by `make doc-pictures` from the final DEFs.
+These pictures and those of the spares and the rehearsal below are made by
+`make doc-pictures` from the final DEFs.
 
 ## Status
 
-Release 1.1 is commit 5a2f766. It is **not signed off**: the two partitions
-give SIGNOFF PASS, and the two tops stop on one open item each, a `tool:` row
-of the pending list. The verdicts and figures below come from one `make
-signoff` on a fresh clone of 5a2f766 with an empty build folder (record
-`runs/r15_release.rst`), which gave the same verdicts as the `signoff run
---record` of each configuration that wrote `runs/signoff.csv`.
+Release 1.2 adds spare cells to both levels of both revisions, an ECO stage
+that turns an RTL change into a metal-only change of the routed final
+partition, and a rehearsal of a member-select change made that way (`eco1`,
+configurations `lpm_pipe_eco1` and `lpm_top_eco1`). The rehearsal is not a
+shipping revision and not the approved mapping. The verdicts below come from
+`signoff run --record` of each configuration (record
+`runs/r16_spares_eco.rst`), which wrote `runs/signoff.csv`.
 
-| level | revision | verdict |
-|---|---|---|
-| `lpm_pipe` | base | SIGNOFF PASS |
-| `lpm_top` | base | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
-| `lpm_pipe` | final | SIGNOFF PASS |
-| `lpm_top` | final | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
+| configuration | level | revision | verdict |
+|---|---|---|---|
+| `lpm_pipe` | partition | base | SIGNOFF PASS |
+| `lpm_top` | top | base | SIGNOFF PASS, mutants 26 of 30; OPEN on the pending `tool:` row when the prover runs out of time (see below) |
+| `lpm_pipe_final` | partition | final | SIGNOFF PASS |
+| `lpm_top_final` | top | final | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
+| `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, layers above M6), `equiv` and `rtl` against the changed RTL |
+| `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 
-The open item is the same at both tops. The top's mutant draw holds a mutant of
-the short table's length compare that is equivalent (the compare is
+The open item is the same at every top. The top's mutant draw holds a mutant
+of the short table's length compare that is equivalent (the compare is
 `length > 3`, which reads bits 3 and 2, and the mutant inverts bit 0). The
 sign-off command gives each survivor a second proof step under a CPU limit of
-20 s, and on the whole top this mutant's step reaches the limit and is ended by
-it, so the mutant counts as a survivor. The same step run by hand without the
-limit proved it equivalent after 31 s of CPU (38 s in the final top), and the
-command's `patience` setting does not raise the limit
-(`runs/r14_top_mutant_proofs.rst`). In its place `make checks` proves
-`lpm_short_table` with this mutation equal to the original module with the
-machine's equivalence tool, on both revisions (`tools/mutant_proof.sh`). The
-other four survivors change no port by the state arguments in the verification
-document, which are not proved.
+20 s. On the whole top this mutant's step often reaches the limit and is ended
+by it, so the mutant counts as a survivor. The same step run by hand without
+the limit proved it equivalent after 31 s of CPU (38 s in the final top), and
+the command's `patience` setting does not raise the limit
+(`runs/r14_top_mutant_proofs.rst`). In the base top's record run of release
+1.2 the step finished in time, so that top gave 26 of 30 and SIGNOFF PASS with
+the row unused. The final and rehearsal tops did not. In its place `make
+checks` proves `lpm_short_table` with this mutation equal to the original
+module with the machine's equivalence tool, on both revisions
+(`tools/mutant_proof.sh`). The other four survivors change no port by the
+state arguments in the verification document, which are not proved.
+
+### Spare cells and the rehearsal
+
+![spares of the final partition](doc/lpm_pipe_spares.png)
+
+The final partition with its spares highlighted: 16 small clusters in the two
+logic strips and the dense cluster beside the member select in the right strip.
+The plan is in the specification, Spare cells.
+
+| figure | partition | top |
+|---|---|---|
+| spares | 317 in 16 small clusters and 1 dense | 286 in 14 small clusters and 1 dense |
+| share of the level's cells | 2.6% (final), 2.9% (base) | 1.6% |
+| area with their 60 and 54 ties | 41.2 um2 | 36.8 um2 |
+| starting utilization without, with spares | 55.5%, 56.5% (final); 49.4%, 50.4% (base) | no target |
+| placed utilization without, with spares | 73.6%, 74.6% (final); 65.2%, 66.2% (base) | 19.6%, 19.8% (final) |
+
+The rehearsal folds the hash's low byte into its high byte ahead of the
+multiply. The ECO stage (`make eco`) made it on the final partition's routed
+database in metal only:
+
+| figure | rehearsal |
+|---|---|
+| spares used | 8 XNOR2 (the hash registers have QN alone): 7 of the dense cluster, 1 of cluster `c05` |
+| nets changed by the patch | 27 (16 hash nets, 8 fold outputs, 3 tie nets), 45 loads moved |
+| nets whose wires changed | 562: the router's completion pass adds M1 pin patches on 520 nets and moves wires on M2 to M6 of about 200 |
+| layers changed | M1 to M6, V1 to V5; frozen and unchanged: V6, M7, V7, M8, V8, M9 |
+| cells added, removed, moved or resized | 0 (`frozen`, `base_layers` 0 changes) |
+| member select, setup at SS into the member registers | +85.3 ps before, +85.1 ps after (the stage's timing) |
+| member select, setup at SS from the hash registers | +328.5 ps before, +267.7 ps after |
+| partition setup SS / hold SS / hold FF | +69.9 / +21.0 / +10.3 ps (final: +69.9 / +21.0 / +10.2) |
+| top setup SS / hold FF, timed through the rehearsal partition's views | +87.0 / +11.0 ps, as the final top |
+| flat timing, final top with the rehearsal partition | setup +66.4 ps, hold +11.0 ps (FF), as the final revision |
+
+![the rehearsal's changed nets](doc/lpm_pipe_eco1.png)
+
+The rehearsal's changed nets (yellow) around the dense spare cluster (green).
+The router changes more than the patch asks: after routing the changed nets it
+runs a pass over the whole partition that no option left out
+(`tools/README.rst`), so only the layers above M6, which the partition does not
+use, stay frozen. The rehearsal top is the final top's layout byte for byte.
+The command refuses a frozen start equal to the final layout, so its `frozen`
+judges ports, netlist and clock tree from the final top's netlist, and `make
+checks` compares the two DEFs (`check-identity-eco1`). The integration notes
+give the steps for the approved mapping.
 
 ### Releases
 
@@ -79,6 +130,10 @@ keeps these pins. The final revision's RTL and bench are patches in `eco/`,
 which make applies to a copy under `build/final/src`, so the base's RTL,
 scripts and databases rebuild unchanged.
 
+Release 1.2 changes no RTL of either revision: the spares are placed by the
+layout flow, and the rehearsal's RTL and bench are patches on the final
+revision in `eco/`, applied to a copy under `build/eco1/src`.
+
 The constraints changed after the freeze for one reason: every mode held
 `scan_en` constant, so its tree was timed in no mode. The shift mode now
 leaves it free, and each level's flow puts a driver and hold buffers at the
@@ -87,30 +142,53 @@ and partition places are unchanged.
 
 ## Targets and results
 
-Sign-off figures are from the release 1.1 run; flat timing is
-`scripts/flat_timing` on the same final netlists, and the scan-enable figures
-are `flow/scan_enable.tcl` on each routed level (part of `make handoff`).
-Figures through the SRAMs rest on their typical-only views and are estimates.
+Sign-off figures are from the record runs of release 1.2
+(`runs/r16_spares_eco.rst`); flat timing is `scripts/flat_timing` on the same
+final netlists (`make checks`). Figures through the SRAMs rest on their
+typical-only views and are estimates. The rehearsal's figures are in the
+table above.
 
 | target | specification | base | final |
 |---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +69.1 ps (partition), +104.2 ps (top), +100.8 ps flat | +36.4 ps (partition), +104.7 ps (top), +87.1 ps flat |
-| hold, SS and FF | 8 ps uncertainty | +5.4 ps (partition), +11.8 ps (top), +5.9 ps flat | +6.4 ps (partition), +8.9 ps (top), +8.2 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | partition setup +5,026 ps, hold +168.4 / +68.0 ps (SS / FF), slew 267.0 ps; top +3,968 ps, +158.7 / +52.0 ps, 163.1 ps; flat hold +159.4 / +56.6 ps | partition +5,156 ps, +118.3 / +40.5 ps, 255.8 ps; top +4,155 ps, +154.1 / +63.4 ps, 156.3 ps; flat hold +147.5 / +67.6 ps |
-| partition clock against the top's | within 30 ps | 24.8 ps late (SS), 24.4 ps late (FF) | 20.2 ps early (SS), 15.2 ps late (FF) |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat |
+| hold, SS and FF | 8 ps uncertainty | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins |
+| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) |
 | throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 |
 | latency | at most 10 cycles | 8 | 10 |
 | lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.46% VDD, 0.42% VSS; top 0.52%, 0.51% | partition 0.58%, 0.48%; top 0.52%, 0.51% |
-| power (no target) | workload at TT | 176.4 mW in all, 40.2 mW a partition | 179.3 mW in all, 40.9 mW a partition |
-| SLVT share | at most 32% of cells | 3.3% partition, 4.0% top | 3.8% partition, 4.9% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 580 of 5,986 tracks | 561 of 5,986 tracks |
-| partition starting utilization | 50% base, about 54% final | 49.4% | 55.5% |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% |
+| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition |
+| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks |
+| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares |
 | outline | near 2:1, channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` |
 | scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own | 12,379 per partition, 17,859 of the top's own |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares |
 | coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 25 / 18 (top), open | 29 / 18 (partition, 19 in the record run); 25 / 18 (top), open |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open |
+
+### Open items
+
+- The tops stop on the mutant row whenever the command's prover runs out of
+  time on the short table's equivalent mutant (`tool:` row, above). The other
+  four survivors of each top are argued, not proved.
+- The rehearsal's route changes wires on M1 to M6 of 562 nets for a change of
+  27, because the router's completion pass runs over the whole partition; only
+  the unused layers above M6 are frozen.
+- The rehearsal top's `frozen` judges ports, netlist and clock tree only; the
+  layout's identity rests on `check-identity-eco1`.
+- `make handoff` ships the base and final revisions; it takes no change from
+  `build/ECO`.
+- The member select's sign-off slack was not read: the sign-off reports list
+  each check's worst paths, and the figures above are the ECO stage's own.
+- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps) on
+  an update-engine path with 45.7 ps of adverse skew, not looked into.
+- The bench sweeps all 65,536 hashes only for sizes 3 and 7, and sets the
+  group commands' reserved bits all at once.
+- The DRC deck samples windows; the SRAMs' views are typical only, so timing
+  through them, power and IR are estimates; the scan-enable figures come from
+  the flow's own extraction.
 
 ## Building
 
@@ -119,14 +197,16 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make` rebuilds both levels of both revisions from the RTL to GDS, with the
-top's LEF and Liberty. `make signoff` builds both revisions, signs off the
-base and the final revision side by side (each partition before its top),
-and runs the project's own checks (`make checks`: the floorplan check on
-every final DEF, scan shift through every chain, the four-state simulation
-on the RTL and the netlists, flat timing, the proof of the short table's
-equivalent mutant, and `scripts/check_identity` between the revisions); it
-prints every verdict, each build as a step of its own, and fails at the end
-if any step failed. `make handoff` then writes both revisions' deliverables (see
+top's LEF and Liberty, and `make eco` the rehearsal on the final revision.
+`make signoff` builds both revisions and the rehearsal, signs off the three
+side by side (each partition before its top), and runs the project's own
+checks (`make checks`: the floorplan check on every final DEF, scan shift
+through every chain, the four-state simulation on the RTL and the netlists,
+flat timing, the proof of the short table's equivalent mutant,
+`scripts/check_identity` between the revisions and between the final and the
+rehearsal top, and the ECO stage's refusal of a patch that the spares can't
+serve); it prints every verdict, each build as a step of its own, and fails
+at the end if any step failed. `make handoff` then writes both revisions' deliverables (see
 the integration notes).
 `make model` runs the Murphi models of the update protocol (outside CI).
 Results go to `build/`, which may be a link to a cache folder.
@@ -144,7 +224,7 @@ signed off.
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers and the shared package, `pipe/` the partition, `top/` the top, `models/` behavioural models of the macros |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | the final revision's RTL and bench, as patches on the base |
+| `eco/` | the final revision's RTL and bench, as patches on the base; the rehearsal's RTL and bench patches on the final revision and its netlist patch script |
 | `model/` | the reference model, its vector generator and the Murphi models |
 | `constraints/` | SDC by level and mode |
 | `flow/` | the layout scripts, one per stage |
