@@ -186,3 +186,14 @@ break. A figure the record does not give reads "not recorded".
      - partitions and rehearsal SIGNOFF PASS (frozen 10 of 10); base top SIGNOFF PASS (the prover decided the
        short table's mutant); final and rehearsal tops SIGNOFF OPEN on the tool row; 8 spares, 27 nets
        changed, 562 rerouted, M1 to M6 changed
+   * - r17_release
+     - both revisions and the rehearsal
+     - make signoff from a clean checkout, then --release and make handoff
+     - +59.8 / +60.9 base, +69.9 / +87.0 final, +69.9 / +87.0 rehearsal
+     - 0
+     - +10.7 / +11.8 base, +10.2 / +11.0 final, +10.3 / +11.0 rehearsal
+     - not recorded
+     - 0 markers outside the stock classes
+     - as r16
+     - the verdicts of r16, every record figure equal; own checks 21 of 21; --release PASS at the three
+       partitions, FAIL at the three tops on the mutant row

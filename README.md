@@ -23,9 +23,14 @@ Release 1.2 adds spare cells to both levels of both revisions, an ECO stage
 that turns an RTL change into a metal-only change of the routed final
 partition, and a rehearsal of a member-select change made that way (`eco1`,
 configurations `lpm_pipe_eco1` and `lpm_top_eco1`). The rehearsal is not a
-shipping revision and not the approved mapping. The verdicts below come from
-`signoff run --record` of each configuration (record
-`runs/r16_spares_eco.rst`), which wrote `runs/signoff.csv`.
+shipping revision and not the approved mapping. Release 1.2 is commit cd627fb.
+It is **not signed off** at the tops. The verdicts below came from `signoff
+run --record` of each configuration (record `runs/r16_spares_eco.rst`), which
+wrote `runs/signoff.csv`, and one `make signoff` on a fresh clone of cd627fb
+with an empty build folder gave the same verdicts and figures, with the own
+checks 21 of 21 (record `runs/r17_release.rst`). In the `--release` runs of
+that clone the partitions passed and all three tops failed on the mutant row,
+the base top included, because the prover did not decide the mutant there.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -103,6 +108,7 @@ give the steps for the approved mapping.
 |---|---|---|---|
 | 1.0 | a63d81d | `runs/r13_release.rst`, a clean run of 5327a38 | partitions PASS, tops OPEN on the `tool:` row; not reproduced by a clean `make signoff` of a63d81d, see below |
 | 1.1 | 5a2f766 | `runs/r15_release.rst`, a clean run of 5a2f766 | partitions PASS, tops OPEN on the `tool:` row; own checks 17 of 17; `--release` PASS at the partitions and FAIL at the tops on the same row; `make handoff` 59 files a revision |
+| 1.2 | cd627fb | `runs/r17_release.rst`, a clean run of cd627fb | partitions and rehearsal partition PASS; base top PASS, final and rehearsal tops OPEN on the `tool:` row; own checks 21 of 21; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files a revision |
 
 Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
 an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
