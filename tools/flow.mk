@@ -28,6 +28,12 @@ PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
 HOOKS := $(ROOT)/tools/hooks
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 
+# GRADE names a speed grade other than the 1.0 GHz one, whose constraints stand in constraints/LEVEL/GRADE and
+# read the level's own with the grade's row of constraints/grades.tcl. A stage's hash takes all three files.
+GRADE ?=
+level_constraints = constraints/$(1)$(if $(GRADE),/$(GRADE))
+func_sdc = $(call level_constraints,$(1))/func.sdc $(if $(GRADE),constraints/$(1)/func.sdc) constraints/grades.tcl
+
 # repair from the clock tree on is judged at both corners in one session
 CORNERS := slow fast
 
@@ -55,7 +61,7 @@ endef
 # $(call layout,LEVEL,SCRIPT,LOG,VARIABLES); LEVEL may sit in a folder of the build, as $(ECO)/lpm_pipe
 define layout
 	(cd $(BUILD)/$(1) && FLOW_DIR=$(ROOT)/flow RESULTS=$(OUT)/$(1) \
-	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/constraints/$(notdir $(1)) HOOKS=$(HOOKS) $(4) \
+	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/$(call level_constraints,$(notdir $(1))) HOOKS=$(HOOKS) $(4) \
 	$(LAYOUT) $(ROOT)/$(2) > logs/$(3).log 2>&1) || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -101,11 +107,11 @@ top-gds: $(TOP)/6_final.gds
 
 # synthesis
 $(BUILD)/%/1_synth.inputs: FORCE
-	$(call inputs,$(if $(filter lpm_top,$*),$(TOP_RTL),$(PIPE_RTL)) tools/synth.tcl constraints/$*/func.sdc $(SIGNOFF_SDC),$*)
+	$(call inputs,$(if $(filter lpm_top,$*),$(TOP_RTL),$(PIPE_RTL)) tools/synth.tcl $(call func_sdc,$*) $(SIGNOFF_SDC),$*)
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 	rm -rf $(BUILD)/$*/1_synth.stages
-	$(SYNTH) tools/synth.tcl $* $(BUILD)/$* constraints/$*/func.sdc \
+	$(SYNTH) tools/synth.tcl $* $(BUILD)/$* $(call level_constraints,$*)/func.sdc \
 		$(if $(filter lpm_top,$*),$(TOP_RTL),$(PIPE_RTL)) > $(BUILD)/$*/logs/1_synth.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/logs/1_synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(BUILD)/$*/logs/1_synth.log
@@ -114,10 +120,10 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/1_synth.inputs
 ifndef BASE_BUILD
 # floorplan; the partition's width follows from the standard-cell area of its first synthesis
 $(PIPE)/2_1_floorplan.inputs: FORCE $(PIPE)/1_synth.v
-	$(call inputs,$(PIPE)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_pipe/floorplan.tcl constraints/lpm_pipe/func.sdc,)
+	$(call inputs,$(PIPE)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_pipe/floorplan.tcl $(call func_sdc,lpm_pipe),)
 
 $(TOP)/2_1_floorplan.inputs: FORCE $(TOP)/1_synth.v $(VIEW_FILES)
-	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_top/floorplan.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),)
+	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_top/floorplan.tcl $(call func_sdc,lpm_top) $(VIEW_FILES),)
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
 	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
@@ -127,7 +133,7 @@ FINAL_FLOORPLAN := flow/final/def_text.tcl flow/final/netlist.tcl flow/final/flo
 
 $(BUILD)/%/2_1_floorplan.inputs: FORCE $(BUILD)/%/1_synth.v $(BASE_BUILD)/%/2_1_floorplan.def
 	$(call inputs,$(BUILD)/$*/1_synth.v $(BASE_BUILD)/$*/2_1_floorplan.def $(FLOW_COMMON) $(FINAL_FLOORPLAN) \
-		constraints/$*/func.sdc $(call level_views,$*),)
+		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
 	$(call layout,$*,flow/final/netlist.tcl,2_0_netlist,LEVEL=$* BASE_RESULTS=$(abspath $(BASE_BUILD))/$* $(call level_env,$*))
@@ -143,7 +149,7 @@ $(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.inputs
 
 # placement
 $(BUILD)/%/3_place.inputs: FORCE $(BUILD)/%/2_2_scan.odb
-	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) flow/$*/place.tcl constraints/$*/func.sdc $(call level_views,$*),)
+	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) flow/$*/place.tcl $(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout,$*,flow/$*/place.tcl,3_place,$(call level_env,$*))
@@ -156,7 +162,7 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb tools/check_flow.sh
 
 # spare cells, tied off, in clusters over the logic area
 $(BUILD)/%/3_spares.inputs: FORCE $(BUILD)/%/3_place.odb
-	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl flow/$*/spares.tcl constraints/$*/func.sdc \
+	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl flow/$*/spares.tcl $(call func_sdc,$*) \
 		$(call level_views,$*),)
 
 $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
@@ -166,7 +172,7 @@ $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
 # clock tree, then repair at both corners
 $(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_spares.odb
 	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl $(HOOKS)/clock_tree.tcl \
-		constraints/$*/func.sdc $(call level_views,$*),)
+		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 	$(call layout,$*,flow/$*/cts.tcl,4_cts,CORNERS="$(CORNERS)" $(call level_env,$*))
@@ -175,7 +181,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 # global route, then repair on its wires
 $(BUILD)/%/5_1_grt.inputs: FORCE $(BUILD)/%/4_cts.odb
 	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/$*/global_route.tcl \
-		constraints/$*/func.sdc $(call level_views,$*),)
+		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
 	$(call layout,$*,flow/$*/global_route.tcl,5_1_grt,CORNERS="$(CORNERS)" $(call level_env,$*))
@@ -185,7 +191,7 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
 # detailed route, antennas, fill, the routed DEF and netlist
 $(BUILD)/%/5_2_route.inputs: FORCE $(BUILD)/%/5_1_grt.odb
 	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/$*/detail_route.tcl \
-		constraints/$*/func.sdc $(call level_views,$*),)
+		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 	$(call layout,$*,flow/$*/detail_route.tcl,5_2_route,CORNERS="$(CORNERS)" $(call level_env,$*))
@@ -195,7 +201,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 # ECO on the routed database: the last hold and setup misses, repaired and routed incrementally
 $(BUILD)/%/6_final.inputs: FORCE $(BUILD)/%/5_2_route.odb
 	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/$*/eco.tcl \
-		constraints/$*/func.sdc $(call level_views,$*),)
+		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
 	$(call layout,$*,flow/$*/eco.tcl,6_final,CORNERS="$(CORNERS)" $(call level_env,$*))
@@ -223,12 +229,14 @@ VIEW_SDC_DROP := set_driving_cell|set_case_analysis 0 .get_ports scan_en.
 
 # the routed partition's abstract and timing views for the top, each corner in a session of its own
 $(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
-	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
+	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_pipe),$(VIEW_SDC_DROP))
 
 # $(call views,LEVEL,VARIABLES)
 define views
 	mkdir -p $(BUILD)/$(1)/views
-	grep -v -E '$(VIEW_SDC_DROP)' constraints/$(notdir $(1))/func.sdc > $(BUILD)/$(1)/views/func_view.sdc
+	{ $(if $(GRADE),echo 'set speed_grade $(GRADE)';) grep -v -E '$(VIEW_SDC_DROP)' constraints/$(notdir $(1))/func.sdc; } \
+		> $(BUILD)/$(1)/views/func_view.sdc
+	cp constraints/grades.tcl $(BUILD)/$(1)/grades.tcl
 	for corner in fast typical slow; do \
 		$(call layout,$(1),flow/abstract.tcl,views_$$corner,CORNER=$$corner VIEWS=$(OUT)/$(1)/views \
 			VIEW_SDC=$(OUT)/$(1)/views/func_view.sdc $(2)); \
@@ -244,7 +252,7 @@ TOP_VIEW_FILES := $(TOP_VIEWS)/lpm_top.lef $(TOP_VIEWS)/lpm_top_slow.lib $(TOP_V
 	$(TOP_VIEWS)/lpm_top_fast.lib
 
 $(TOP)/views.inputs: FORCE $(TOP)/6_final.odb $(VIEW_FILES)
-	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_top/func.sdc $(VIEW_FILES),$(VIEW_SDC_DROP))
+	$(call inputs,$(TOP)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_top) $(VIEW_FILES),$(VIEW_SDC_DROP))
 
 $(TOP_VIEW_FILES) &: $(TOP)/views.inputs
 	$(call views,lpm_top,$(call level_env,lpm_top))
@@ -261,7 +269,7 @@ ECO_PATCH := eco/$(ECO)_patch.tcl
 
 $(ECO_PIPE)/6_final.inputs: FORCE
 	$(call inputs,$(ECO_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
-		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO_PATCH) constraints/lpm_pipe/func.sdc,)
+		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO_PATCH) $(call func_sdc,lpm_pipe),)
 
 $(ECO_PIPE)/6_final.odb: $(ECO_PIPE)/6_final.inputs
 	$(call layout,$(ECO)/lpm_pipe,flow/lpm_pipe/eco_change.tcl,6_final,CORNERS="$(CORNERS)" \
@@ -273,14 +281,14 @@ $(ECO_PIPE)/6_final.gds: $(ECO_PIPE)/6_final.odb flow/gds.py
 	$(call stream,$(ECO_PIPE),,)
 
 $(ECO_PIPE)/views.inputs: FORCE $(ECO_PIPE)/6_final.odb
-	$(call inputs,$(ECO_PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl constraints/lpm_pipe/func.sdc,$(VIEW_SDC_DROP))
+	$(call inputs,$(ECO_PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_pipe),$(VIEW_SDC_DROP))
 
 $(ECO_VIEW_FILES) &: $(ECO_PIPE)/views.inputs
 	$(call views,$(ECO)/lpm_pipe,)
 
 $(ECO_TOP)/6_final.inputs: FORCE $(ECO_VIEW_FILES)
 	$(call inputs,$(FINAL)/lpm_top/6_final.odb $(FINAL)/lpm_top/6_final.spef $(FLOW_COMMON) flow/eco_top.tcl \
-		constraints/lpm_top/func.sdc $(ECO_VIEW_FILES),)
+		$(call func_sdc,lpm_top) $(ECO_VIEW_FILES),)
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP)/6_final.inputs
 	$(call layout,$(ECO)/lpm_top,flow/eco_top.tcl,6_final,CORNERS="$(CORNERS)" PARTITION_VIEWS=$(OUT)/$(ECO)/lpm_pipe/views \

@@ -32,7 +32,9 @@ if {$level eq "lpm_top"} {
 } else {
   read_rtl -top $level $sources
 }
-read_sdc -read_dir /opt/signoff $sdc
+# A speed grade's constraints read the level's own and the grade table, one and two folders up.
+set level_dir [file dirname [file dirname [file normalize $sdc]]]
+read_sdc -read_dir /opt/signoff -read_dir $level_dir -read_dir [file dirname $level_dir] $sdc
 
 # clock gates are instantiated in their wrapper, and an always-open one would go without this
 set clock_gates [get_cells -hierarchical *u_icg]
