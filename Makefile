@@ -6,7 +6,7 @@
 include tools/flow.mk
 
 .PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top signoff-pipe-final signoff-top-final
-all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final
+all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast
 
 # the README's pictures of the final levels, coarser than the build's, the final partition's spares and the
 # rehearsal's changed nets; generated, committed with this rule
@@ -48,6 +48,20 @@ final-pipe: final-src $(PIPE)/2_1_floorplan.odb
 final-top: final-pipe $(TOP)/2_1_floorplan.odb
 	$(FINAL_MAKE) top-gds
 
+# 1.1 GHz speed grade of the final revision: the final RTL laid out again at 909 ps in the final revision's
+# floorplan, which gives it the same outline, partition places, pins and power grid
+FAST := $(BUILD)/fast
+FAST_MAKE = $(MAKE) --no-print-directory BUILD=$(FAST) RTL_DIR=$(FINAL_SRC)/rtl BASE_BUILD=$(FINAL) GRADE=fast
+.PHONY: fast fast-pipe fast-top
+
+fast: fast-top
+
+fast-pipe: final-pipe
+	$(FAST_MAKE) pipe-gds views
+
+fast-top: fast-pipe final-top
+	$(FAST_MAKE) top-gds
+
 # a functional ECO (ECO, the member-select rehearsal eco1 unless set): the patches in eco/ applied to a copy of
 # the final revision's RTL and bench
 ECO_BUILD := $(BUILD)/$(ECO)
@@ -79,9 +93,9 @@ eco-synth: eco-src
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-.PHONY: handoff handoff-base handoff-final
+.PHONY: handoff handoff-base handoff-final handoff-fast
 
-handoff: handoff-base handoff-final
+handoff: handoff-base handoff-final handoff-fast
 
 handoff-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
 	$(call handoff,base,$(BUILD),)
@@ -90,7 +104,11 @@ handoff-final: final-top
 	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
 	$(call handoff,final,$(FINAL),_final)
 
-# $(call handoff,REVISION,LEVELS' BUILD,SIGN-OFF SUFFIX)
+handoff-fast: fast-top
+	$(FAST_MAKE) $(FAST)/lpm_top/views/lpm_top.lef
+	$(call handoff,fast,$(FAST),_fast,/fast)
+
+# $(call handoff,REVISION,LEVELS' BUILD,SIGN-OFF SUFFIX,GRADE'S CONSTRAINTS FOLDER)
 define handoff
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(addprefix $(HANDOFF)/$(1)/,gds netlist spef views constraints timing)
@@ -102,7 +120,7 @@ define handoff
 		views=; test $$level = lpm_top && views=PARTITION_VIEWS=$(abspath $(2))/lpm_pipe/views; \
 		for mode in $(HANDOFF_MODES); do \
 			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
-				CONSTRAINTS=$(ROOT)/constraints/$$level MODE=$$mode $$views \
+				CONSTRAINTS=$(ROOT)/constraints/$$level$(4) MODE=$$mode $$views \
 				HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/constraints/$${level}_$$mode.sdc \
 				$(LAYOUT) $(ROOT)/flow/handoff.tcl > logs/handoff_$$mode.log 2>&1) \
 				|| { tail -20 $(2)/$$level/logs/handoff_$$mode.log; exit 1; }; \
@@ -117,7 +135,7 @@ define handoff
 		for corner in slow fast; do \
 			kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
-				CONSTRAINTS=$(ROOT)/constraints/$$level CORNER=$$corner $$views \
+				CONSTRAINTS=$(ROOT)/constraints/$$level$(4) CORNER=$$corner $$views \
 				SCAN_ENABLE_REPORT=$(abspath $(HANDOFF))/$(1)/timing/$${level}_shift_$${kit}_scan_enable.rpt \
 				$(LAYOUT) $(ROOT)/flow/scan_enable.tcl > logs/scan_enable_$$corner.log 2>&1) \
 				|| { tail -20 $(2)/$$level/logs/scan_enable_$$corner.log; exit 1; }; \
@@ -130,7 +148,7 @@ endef
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
 SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final signoff-run-pipe-$(ECO) \
-	signoff-run-top-$(ECO)
+	signoff-run-top-$(ECO) signoff-run-pipe-fast signoff-run-top-fast
 .PHONY: $(SIGNOFF_RUNS)
 
 signoff-pipe-quick: $(PIPE)/6_final.gds
@@ -161,6 +179,12 @@ signoff-run-pipe-final:
 signoff-run-top-final:
 	signoff run signoff/lpm_top_final.toml -j $(SIGNOFF_JOBS)
 
+signoff-run-pipe-fast:
+	signoff run signoff/lpm_pipe_fast.toml -j $(SIGNOFF_JOBS)
+
+signoff-run-top-fast:
+	signoff run signoff/lpm_top_fast.toml -j $(SIGNOFF_JOBS)
+
 signoff-run-pipe-$(ECO):
 	signoff run signoff/lpm_pipe_$(ECO).toml -j $(SIGNOFF_JOBS)
 
@@ -173,9 +197,9 @@ signoff-run-top-$(ECO):
 # so no make in them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step
 # runs even after a failure, each verdict is printed with the command's last line, and the run fails at the
 # end if any step failed.
-BUILD_STEPS := build-base build-final build-$(ECO)
+BUILD_STEPS := build-base build-final build-$(ECO) build-fast
 SIGNOFF_CHAINS := signoff-run-pipe,signoff-run-top signoff-run-pipe-final,signoff-run-top-final \
-	signoff-run-pipe-$(ECO),signoff-run-top-$(ECO)
+	signoff-run-pipe-$(ECO),signoff-run-top-$(ECO) signoff-run-pipe-fast,signoff-run-top-fast
 VERDICTS := $(BUILD)/verdicts
 .PHONY: $(BUILD_STEPS)
 
@@ -184,6 +208,8 @@ build-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
 build-final: final
 
 build-$(ECO): eco
+
+build-fast: fast
 
 signoff:
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
@@ -215,8 +241,11 @@ signoff:
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing check-mutant-proof
+# The speed grade has the final revision's RTL, so its own checks are those of its layout.
+GRADE_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-netlist \
+	check-flat-timing
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-identity-$(ECO) \
-	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal
+	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal $(addsuffix -fast,$(GRADE_CHECKS)) check-identity-fast
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -228,15 +257,17 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION)
+# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION,GRADE)
 define revision_checks
 check-floorplan-pipe$(1): $(3)
 	scripts/check_floorplan --level lpm_pipe --def $(2)/lpm_pipe/6_final.def --start $(2)/lpm_pipe/2_1_floorplan.def \
-		--chains $(2)/lpm_pipe/scan_chains.txt --revision $(5) --pending signoff/pending
+		--chains $(2)/lpm_pipe/scan_chains.txt --revision $(5) --pending signoff/pending \
+		--limits signoff/lpm_pipe$(if $(6),_$(6)).limits.toml
 
 check-floorplan-top$(1): $(3)
 	scripts/check_floorplan --level lpm_top --def $(2)/lpm_top/6_final.def --chains $(2)/lpm_top/scan_chains.txt \
-		--partition-chains $(2)/lpm_pipe/scan_chains.txt --lef $(2)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending
+		--partition-chains $(2)/lpm_pipe/scan_chains.txt --lef $(2)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending \
+		--limits signoff/lpm_top$(if $(6),_$(6)).limits.toml
 
 check-scan-pipe$(1): $(3)
 	scripts/scan_shift --top lpm_pipe --netlist $(2)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
@@ -260,16 +291,25 @@ check-mutant-proof$(1): $(if $(1),final-src)
 
 check-flat-timing$(1): $(3)
 	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(2)/lpm_top/6_final.v --partition-netlist $(2)/lpm_pipe/6_final.v \
-		--top-spef $(2)/lpm_top/6_final.spef --partition-spef $(2)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing$(1)
+		--top-spef $(2)/lpm_top/6_final.spef --partition-spef $(2)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing$(1) \
+		--constraints constraints/lpm_top$(if $(6),/$(6))
 endef
 
 $(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base))
 $(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final))
+$(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast))
 
 check-identity: $(TOP)/6_final.gds final-top
 	scripts/check_identity --base-top $(TOP)/6_final.def --final-top $(FINAL)/lpm_top/6_final.def \
 		--base-partition $(PIPE)/6_final.def --final-partition $(FINAL)/lpm_pipe/6_final.def \
 		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef
+
+# the speed grade drops in for the final revision: the same outline, partition places and pins
+check-identity-fast: final-top fast-top
+	$(FAST_MAKE) $(FAST)/lpm_top/views/lpm_top.lef
+	scripts/check_identity --base-top $(FINAL)/lpm_top/6_final.def --final-top $(FAST)/lpm_top/6_final.def \
+		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(FAST)/lpm_pipe/6_final.def \
+		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(FAST)/lpm_pipe/views/lpm_pipe.lef
 
 # the change: the final top's layout unchanged, with the partition's outline and pins, its partition's chains,
 # and flat timing of the final top with it

@@ -1,8 +1,17 @@
 # lpm_pipe functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# speed grade
+# A grade's own constraints set speed_grade and read this file; without it the grade is the 1.0 GHz one.
+if {![info exists speed_grade]} {
+  set speed_grade nominal
+}
+source [file join [file dirname [info script]] .. grades.tcl]
+set grade_budgets [dict get $speed_grades $speed_grade]
+unset speed_grade
+
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period [dict get $grade_budgets clk_period] [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -34,9 +43,9 @@ set outside [at_mean_arrival clk]
 # the partition, so the partition sees 550 ps outside.
 set request_in [get_ports req_* -filter "direction == input"]
 set cluster_out [get_ports {req_ready rsp_*}]
-set_input_delay {*}$outside -max 550 $request_in
+set_input_delay {*}$outside -max [dict get $grade_budgets partition_cluster] $request_in
 set_input_delay {*}$outside -min 0 $request_in
-set_output_delay {*}$outside -max 550 $cluster_out
+set_output_delay {*}$outside -max [dict get $grade_budgets partition_cluster] $cluster_out
 set_output_delay {*}$outside -min 0 $cluster_out
 
 # update bus and read-back
@@ -47,23 +56,23 @@ set_output_delay {*}$outside -min 0 $cluster_out
 # and the same 30 ps of clock make 165 ps, so 250 ps outside.
 set update_in [get_ports upd_*]
 set readback_out [get_ports rbk_*]
-set_input_delay {*}$outside -max 200 $update_in
+set_input_delay {*}$outside -max [dict get $grade_budgets partition_update_in] $update_in
 set_input_delay {*}$outside -min 0 $update_in
-set_output_delay {*}$outside -max 250 $readback_out
+set_output_delay {*}$outside -max [dict get $grade_budgets partition_readback_out] $readback_out
 set_output_delay {*}$outside -min 0 $readback_out
 
 # reset and test controls
 # The synchronized reset comes from the top's west column and takes the cluster's 550 ps, as do the test
 # controls, which the case analysis holds anyway.
 set control_in [get_ports {rst_n test_mode scan_en}]
-set_input_delay {*}$outside -max 550 $control_in
+set_input_delay {*}$outside -max [dict get $grade_budgets partition_cluster] $control_in
 set_input_delay {*}$outside -min 0 $control_in
 
 # scan
 # Scan carries no data in this mode, but its ports keep a budget. The top's scan pins are on its west edge,
 # up to 300 um of buffered wire (about 250 ps) from the farthest partition's south edge, and the top gives
 # them 450 ps outside, so the partition sees 700 ps.
-set_input_delay {*}$outside -max 700 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max [dict get $grade_budgets partition_scan] [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 700 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max [dict get $grade_budgets partition_scan] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,8 +1,17 @@
 # lpm_top functional mode (ps, fF)
 source /opt/signoff/sdc.tcl
 
+# speed grade
+# A grade's own constraints set speed_grade and read this file; without it the grade is the 1.0 GHz one.
+if {![info exists speed_grade]} {
+  set speed_grade nominal
+}
+source [file join [file dirname [info script]] .. grades.tcl]
+set grade_budgets [dict get $speed_grades $speed_grade]
+unset speed_grade
+
 # clk and axi_clk
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period [dict get $grade_budgets clk_period] [get_ports clk]
 # axi_clk is clk divided by 2 outside the block and arrives on its own pin, rising with every second edge of clk.
 create_generated_clock -name axi_clk -source [get_ports clk] -divide_by 2 [get_ports axi_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -42,17 +51,17 @@ set axi_outside [at_mean_arrival axi_clk]
 # clusters, 450 ps each way
 set request_in [get_ports c*_req_* -filter "direction == input"]
 set cluster_out [get_ports {c*_req_ready c*_rsp_*}]
-set_input_delay {*}$core_outside -max 450 $request_in
+set_input_delay {*}$core_outside -max [dict get $grade_budgets cluster] $request_in
 set_input_delay {*}$core_outside -min 0 $request_in
-set_output_delay {*}$core_outside -max 450 $cluster_out
+set_output_delay {*}$core_outside -max [dict get $grade_budgets cluster] $cluster_out
 set_output_delay {*}$core_outside -min 0 $cluster_out
 
 # AXI4-Lite, 1.0 ns each way
 set axi_in [get_ports s_axi_* -filter "direction == input"]
 set axi_out [get_ports s_axi_* -filter "direction == output"]
-set_input_delay {*}$axi_outside -max 1000 $axi_in
+set_input_delay {*}$axi_outside -max [dict get $grade_budgets axi] $axi_in
 set_input_delay {*}$axi_outside -min 0 $axi_in
-set_output_delay {*}$axi_outside -max 1000 $axi_out
+set_output_delay {*}$axi_outside -max [dict get $grade_budgets axi] $axi_out
 set_output_delay {*}$axi_outside -min 0 $axi_out
 
 # resets
@@ -65,9 +74,9 @@ set bypass_outputs [get_pins -of_objects [get_nets {u_core_reset_sync.rst_out_n 
 set_false_path -from [get_ports {rst_n axi_rst_n}] -through $bypass_outputs
 
 # The reset pins are asynchronous, and are timed into their synchronizers' first stages on each one's clock.
-set_input_delay {*}$core_outside -max 450 [get_ports rst_n]
+set_input_delay {*}$core_outside -max [dict get $grade_budgets cluster] [get_ports rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$axi_outside -max 1000 [get_ports axi_rst_n]
+set_input_delay {*}$axi_outside -max [dict get $grade_budgets axi] [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
 # test
@@ -79,11 +88,11 @@ for {set chain 0} {$chain < 31} {incr chain} {
   lappend core_scan_out "scan_out\[$chain\]"
 }
 set core_control_in [get_ports [concat test_mode scan_en $core_scan_in]]
-set_input_delay {*}$core_outside -max 450 $core_control_in
+set_input_delay {*}$core_outside -max [dict get $grade_budgets cluster] $core_control_in
 set_input_delay {*}$core_outside -min 0 $core_control_in
-set_output_delay {*}$core_outside -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core_outside -max [dict get $grade_budgets cluster] [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$axi_outside -max 1000 [get_ports {scan_in[31]}]
+set_input_delay {*}$axi_outside -max [dict get $grade_budgets axi] [get_ports {scan_in[31]}]
 set_input_delay {*}$axi_outside -min 0 [get_ports {scan_in[31]}]
-set_output_delay {*}$axi_outside -max 1000 [get_ports {scan_out[31]}]
+set_output_delay {*}$axi_outside -max [dict get $grade_budgets axi] [get_ports {scan_out[31]}]
 set_output_delay {*}$axi_outside -min 0 [get_ports {scan_out[31]}]

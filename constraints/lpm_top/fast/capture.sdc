@@ -1,0 +1,2 @@
+# lpm_top scan capture, the same at every speed grade
+source [file join [file dirname [info script]] .. capture.sdc]
