@@ -23,16 +23,18 @@ PIPE_RTL := $(RTL_DIR)/lib/lpm_pkg.sv $(filter-out $(RTL_DIR)/lib/lpm_pkg.sv,$(s
 TOP_RTL := $(PIPE_RTL) $(sort $(wildcard $(RTL_DIR)/top/*_pkg.sv)) \
 	$(filter-out %_pkg.sv,$(sort $(wildcard $(RTL_DIR)/top/*.sv)))
 SIGNOFF_SDC := /opt/signoff/sdc.tcl
-FLOW_COMMON := flow/lib.tcl
-PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
-HOOKS := $(ROOT)/tools/hooks
-PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # GRADE names a speed grade other than the 1.0 GHz one, whose constraints stand in constraints/LEVEL/GRADE and
-# read the level's own with the grade's row of constraints/grades.tcl. A stage's hash takes all three files.
+# read the level's own with the grade's row of constraints/grades.tcl. A stage's hash takes all three files, and the
+# layout stages read the grade's own settings in flow/grade_GRADE.tcl.
 GRADE ?=
 level_constraints = constraints/$(1)$(if $(GRADE),/$(GRADE))
 func_sdc = $(call level_constraints,$(1))/func.sdc $(if $(GRADE),constraints/$(1)/func.sdc) constraints/grades.tcl
+
+FLOW_COMMON := flow/lib.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
+PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
+HOOKS := $(ROOT)/tools/hooks
+PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # repair from the clock tree on is judged at both corners in one session
 CORNERS := slow fast
@@ -61,7 +63,8 @@ endef
 # $(call layout,LEVEL,SCRIPT,LOG,VARIABLES); LEVEL may sit in a folder of the build, as $(ECO)/lpm_pipe
 define layout
 	(cd $(BUILD)/$(1) && FLOW_DIR=$(ROOT)/flow RESULTS=$(OUT)/$(1) \
-	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/$(call level_constraints,$(notdir $(1))) HOOKS=$(HOOKS) $(4) \
+	REPORTS=$(OUT)/$(1)/reports CONSTRAINTS=$(ROOT)/$(call level_constraints,$(notdir $(1))) HOOKS=$(HOOKS) \
+	$(if $(GRADE),GRADE=$(GRADE)) $(4) \
 	$(LAYOUT) $(ROOT)/$(2) > logs/$(3).log 2>&1) || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
