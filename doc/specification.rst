@@ -849,3 +849,153 @@ placed partition at 73.0%. It routes without overflow and meets timing, so the
 outline stays. Carrying the group write in its own bubble's hash and tag
 registers instead would save about 70 flip-flops and 19 um2, which would bring
 the utilization to 55.0%, so it was not taken.
+
+Speed grade
+-----------
+
+The 1.1 GHz speed grade is the final revision run faster. It takes the final
+revision's RTL unchanged and is laid out again at 909 ps in the final
+revision's floorplan, so it keeps the outline, the partition places, every pin
+and the pin order, and drops into the chip in place of the 1.0 GHz final
+revision. ``make fast`` builds it in ``build/fast``. Its sign-off
+configurations are ``lpm_pipe_fast`` and ``lpm_top_fast``, with the final
+revision's bench run at a 0.909 ns clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - final revision
+     - speed grade
+   * - ``clk`` at SS, 0.63 V, 100 C
+     - 1.0 GHz (1,000 ps)
+     - 1.1 GHz (909 ps)
+   * - ``axi_clk``, ``clk`` divided by 2
+     - 500 MHz (2,000 ps)
+     - 550 MHz (1,818 ps)
+   * - SRAM power for the IR drop, fakeram_256x128 and the others
+     - 2.0 and 1.0 mW
+     - 2.2 and 1.1 mW
+   * - lookups per second at 4 a cycle
+     - 4.0 G
+     - 4.4 G
+
+Everything else is as in the final revision: the uncertainties and OCV, the
+cluster and AXI4-Lite budgets at the top, scan shift at 100 MHz, the IR limits,
+SLVT at most 32% of cells, latency 10 cycles, at least 3.99 lookups per cycle,
+a third of the M7 tracks free and the scan chains. The constraints take the
+period and port budgets of each grade from one table, ``constraints/grades.tcl``,
+and a grade's own constraints in ``constraints/LEVEL/fast`` only name the grade
+and read the level's.
+
+Budgets at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The budgets outside a level come from delays that do not scale with the clock
+(the top's port buffers and wires, a stage register's clock-to-output), so they
+stay as derived in Budgets above. What scales is what is left inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+     - inside at 909 ps
+     - derivation
+   * - cluster ports at the top
+     - 450 ps outside, each way
+     - 459 ps
+     - as at 1.0 GHz, the clusters sit next to the engine
+   * - cluster ports at a partition
+     - 550 ps outside, each way
+     - 359 ps
+     - 450 ps plus 100 ps for the top's port buffer and wire, which do not shrink
+   * - response register to die pin
+     - 429 ps
+     - 
+     - 909 - 450 - 30 ps, counted from the mean register arrival
+   * - update bus into a partition
+     - 200 ps outside
+     - 709 ps
+     - the top's stage register under the partition (160 ps) and 40 ps of margin
+   * - read-back out of a partition
+     - 250 ps outside
+     - 659 ps
+     - wire, buffer, merge, setup and clock of the top's register (165 ps) and margin
+   * - synchronized reset into a partition
+     - 550 ps outside
+     - 359 ps
+     - the cluster's budget, as at 1.0 GHz
+   * - scan ports in functional mode, partition and top
+     - 700 and 450 ps outside
+     - 209 and 459 ps
+     - as at 1.0 GHz; the ports carry no data in this mode but keep a budget
+   * - AXI4-Lite ports
+     - 1.0 ns outside, each way, on ``axi_clk``
+     - 818 ps
+     - distant fabric, as at 1.0 GHz
+   * - partition registers against the top's mean clock arrival
+     - within 30 ps
+     - 
+     - as at 1.0 GHz
+   * - macro to row register
+     - 240 ps plus wire
+     - 
+     - 218 ps clock-to-output with 10% derate, as at 1.0 GHz
+   * - row register to next macro address
+     - 824 ps less clock skew
+     - 
+     - 909 ps less 30 ps uncertainty and 55 ps macro setup with its derate
+   * - S8 member select, gates and wire
+     - 664 ps
+     - 
+     - 909 - 30 - 50 - 130 - 35 ps, the items of the S8 budget in Member select
+
+The member select had 755 ps of gates and wire at 1.0 GHz, and the final
+revision's routed path took 741 ps of them (819 ps from the launching clock
+pin, less its 78 ps clock-to-output). It therefore needs about 80 ps from
+synthesis and repair at 909 ps. Synthesis maps the level at the grade's period,
+so it restructures the select of the size and the multiply for the shorter
+cycle before layout starts.
+
+Closure plan
+~~~~~~~~~~~~
+
+At 1.0 GHz the final revision had +69.9 ps at the partition, +87.0 ps at the top
+and +66.4 ps flat, so 91 ps less period would leave each level about 4 to 25 ps
+short if nothing else changed. The grade is closed by classes of paths, each
+read from the path reports of a placed or routed layout and mended at its cause
+(``flow/path_classes.tcl`` gives the worst path of each class):
+
+* macro to row register, and row register to the next macro's address, where
+  the wire is long: placement and macro orientation;
+* the S8 member select: synthesis at the grade's period, then threshold voltage
+  and sizing;
+* the cluster ports, the response register to the die pin, the update bus to
+  the four partitions and AXI4-Lite: port buffers and the cells on the port's
+  path;
+* the scan and reset ports' paths in functional mode, which begin or end at
+  scan flip-flops and clock gates: those cells' drive and threshold voltage;
+* the partition clock against the top's: the top's tree, within 30 ps as at
+  1.0 GHz.
+
+Macro places inside the partition stay as in the final revision unless a path
+report gives a reason. The RTL stays as it is unless a path report shows that no
+layout change can close a path, in which case the change is a patch on the
+final revision in ``eco/`` that keeps every port, the 10-cycle latency and the
+bench passing.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+Synthesis maps with RVT, LVT and SLVT cells at the grade's period and takes the
+faster ones only where a path needs them. Repair in the layout stages may
+choose any of the three. At 1.0 GHz the scan flip-flops and clock gates keep
+what synthesis and scan insertion gave them, RVT at 1x nearly everywhere. At the
+speed grade repair may also resize the scan flip-flops and take them in LVT and
+SLVT, and the clock gates are LVT. The gates sit some 130 ps up the tree from
+the registers' mean arrival, while their enables come from the reset port,
+whose budget counts from that mean, so an RVT gate's setup missed there. Repair
+on global routes keeps 20 ps of setup margin at this grade, as the clock-tree
+stage does, and the routed round mends hold to 8 ps. The SLVT share of each
+level is held to 32% by the floorplan check.

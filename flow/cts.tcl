@@ -9,6 +9,19 @@ set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
 set block [ord::get_db_block]
 
+# A speed grade may take the clock gates in another threshold voltage, ahead of the tree that balances them.
+if {[info exists grade_clock_gate_vt]} {
+  set swapped 0
+  foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(ICG\w+_ASAP7_75t_)R$} $name -> stem]} {
+      $inst swapMaster [[ord::get_db] findMaster $stem$grade_clock_gate_vt]
+      incr swapped
+    }
+  }
+  puts "cts: $swapped clock gates in $grade_clock_gate_vt"
+}
+
 # The tree is routed on M5 and M6, whose resistance is well under the platform's mean clock wire.
 set_wire_rc -clock -layer M5
 

@@ -10,6 +10,9 @@ set_thread_count 4
 set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
 set reports $::env(REPORTS)
+if {[info exists grade_eco_hold_margin]} {
+  set hold_margin $grade_eco_hold_margin
+}
 
 read_extracted_parasitics 6_eco_before
 report_timing_by_corner 6_eco_before

@@ -10,6 +10,9 @@ set top_layer [lindex [split $signal_layers -] 1]
 set_routing_layers -signal $signal_layers -clock M4-$top_layer
 set_wire_rc -clock -layer M5
 set reports $::env(REPORTS)
+if {[info exists grade_route_setup_margin]} {
+  set setup_margin $grade_route_setup_margin
+}
 
 # global route
 # A share of every layer is held back for the detailed router's vias and pin access. The top layer has no

@@ -51,6 +51,11 @@ foreach view $corners {
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_ASAP7_75t_* XNOR2x2_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*}
 
+# a speed grade's own settings (GRADE), read after the 1.0 GHz ones
+if {[info exists ::env(GRADE)]} {
+  source $::env(FLOW_DIR)/grade_$::env(GRADE).tcl
+}
+
 # Steps that only the team's own router takes stand in the make include's hook folder (HOOKS); a hook
 # that the folder lacks is an error, so that no step is left out unnoticed.
 proc hook {step} {
