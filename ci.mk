@@ -3,7 +3,8 @@
 SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
 CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final \
-	ci-function-pipe-$(ECO) ci-function-top-$(ECO) ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top
+	ci-function-pipe-$(ECO) ci-function-top-$(ECO) ci-design-fast ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top \
+	ci-early-pipe-fast ci-early-top-fast
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -46,6 +47,12 @@ ci-function-pipe-$(ECO): eco-src
 ci-function-top-$(ECO): eco-src
 	$(SIGNOFF) run signoff/lpm_top_$(ECO).toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/ci_top_$(ECO)_function
 
+# The speed grade has the final revision's RTL and bench, so its bench, coverage and mutants are those above;
+# its own are the lock, the design description and the early checks.
+ci-design-fast: final-src
+	$(SIGNOFF) run signoff/lpm_pipe_fast.toml --only lock,design --out $(CI_OUT)/ci_pipe_fast_design
+	$(SIGNOFF) run signoff/lpm_top_fast.toml --only lock,design --out $(CI_OUT)/ci_top_fast_design
+
 # floorplan and scan targets of the placed partition with its spares
 ci-floorplan: ci-flow
 	scripts/check_floorplan --level lpm_pipe --def $(PIPE)/3_spares.def --start $(PIPE)/2_1_floorplan.def \
@@ -57,6 +64,16 @@ ci-early-pipe: ci-flow
 
 ci-early-top: top-synth
 	$(SIGNOFF) run signoff/lpm_top.toml --early $(TOP)/1_synth.v --out $(CI_OUT)/ci_top_early
+
+# the speed grade's partition placed with its spares in the final revision's floorplan, and its top synthesized
+ci-early-pipe-fast: final-src $(PIPE)/2_1_floorplan.odb
+	$(FINAL_MAKE) $(FINAL)/lpm_pipe/2_1_floorplan.odb
+	$(FAST_MAKE) $(FAST)/lpm_pipe/3_spares.odb $(FAST)/lpm_pipe/3_place.checked
+	$(SIGNOFF) run signoff/lpm_pipe_fast.toml --early $(FAST)/lpm_pipe/3_spares.def --out $(CI_OUT)/ci_pipe_fast_early
+
+ci-early-top-fast: final-src
+	$(FAST_MAKE) $(FAST)/lpm_top/1_synth.v
+	$(SIGNOFF) run signoff/lpm_top_fast.toml --early $(FAST)/lpm_top/1_synth.v --out $(CI_OUT)/ci_top_fast_early
 
 # update models, outside CI
 model:
