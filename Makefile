@@ -262,12 +262,12 @@ define revision_checks
 check-floorplan-pipe$(1): $(3)
 	scripts/check_floorplan --level lpm_pipe --def $(2)/lpm_pipe/6_final.def --start $(2)/lpm_pipe/2_1_floorplan.def \
 		--chains $(2)/lpm_pipe/scan_chains.txt --revision $(5) --pending signoff/pending \
-		--limits signoff/lpm_pipe$(if $(6),_$(6)).limits.toml
+		--limits signoff/lpm_pipe$(if $(6),_$(6)).limits.toml $(if $(6),--grade $(6))
 
 check-floorplan-top$(1): $(3)
 	scripts/check_floorplan --level lpm_top --def $(2)/lpm_top/6_final.def --chains $(2)/lpm_top/scan_chains.txt \
 		--partition-chains $(2)/lpm_pipe/scan_chains.txt --lef $(2)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending \
-		--limits signoff/lpm_top$(if $(6),_$(6)).limits.toml
+		--limits signoff/lpm_top$(if $(6),_$(6)).limits.toml $(if $(6),--grade $(6))
 
 check-scan-pipe$(1): $(3)
 	scripts/scan_shift --top lpm_pipe --netlist $(2)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
