@@ -218,3 +218,106 @@ case was added to the table once both revisions had signed off.
      - ``lpm_pipe_eco1`` and ``lpm_top_eco1`` sign-off (frozen base layers,
        ``equiv`` and ``rtl`` against the changed RTL); ``check-eco-refusal``
        in ``make checks``
+
+The 1.1 GHz speed grade's budgets and closure plan (specification, Speed grade)
+were read against the requirements by a reader who had no part in them. The
+reading came after the grade's first trial layouts, so its cases use the
+layout and sign-off reports of those layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - The member select section promised the approved mapping about 550 ps
+       after the size select. At 909 ps flat timing reaches the end of the
+       size select at 716 ps and the path closes at +48 ps, so the mapping has
+       about 480 ps, and a mapping built to 550 ps would miss by some 70 ps.
+     - high
+     - The member select section gives both figures and asks the approved
+       mapping to meet the smaller. The 664 ps row is stated as a floor, since
+       the routed registers measure under the budget's bounds.
+     - flat timing on the grade (``check-flat-timing-fast``); the
+       ``member_select`` class of ``flow/path_classes.tcl``
+   * - V2
+     - The ECO stage and its rehearsal run on the final revision only. The
+       grade carries spares, but no change has been rehearsed on it, so an
+       approved mapping would reach the grade untried.
+     - medium
+     - Open. The grade's layout keeps the spare plan, and the same patch is to
+       be run on ``build/fast`` with its own sign-off configurations.
+     - none yet
+   * - V3
+     - Ports that drive clock-gate enables (``rst_n``, ``req_valid``) have
+       about 146 ps inside at 909 ps, not the table's 359 ps, because the
+       gates' clocks arrive some 136 ps ahead of the registers' mean. The
+       first layout missed by 4.8 ps on ``rst_n`` into a gate's enable.
+     - medium
+     - A budget row for a port's path into a gate's enable, LVT clock gates at
+       the grade, and a ``gate_enable`` class in ``flow/path_classes.tcl``.
+     - ``lpm_pipe_fast`` sign-off slack; the class script on the routed grade
+   * - V4
+     - The reset's 550 ps was called the cluster's budget, but the cluster's
+       100 ps for a port buffer and wire does not describe the reset's path.
+     - low
+     - Derived from the top's own path, which reaches the farthest partition
+       pin about 461 ps after the mean, so 550 ps leaves the top 89 ps.
+     - ``partition`` class at the top; flat timing
+   * - V5
+     - Synthesis made a second copy of the core reset's test bypass gate, which
+       the exception on ``u_core_reset_sync.rst_out_n`` does not name, so a path
+       from ``rst_n`` through that copy is timed although ``test_mode`` is 0.
+       It is the top's worst ``axi_clk`` path at the grade, +71.5 ps at SS in
+       a sign-off slack run.
+     - low
+     - Open. The extra path is pessimistic, not optimistic. Naming the bypass
+       gates by query would change the base and final tops' layouts, which stay
+       as released.
+     - none yet
+   * - V6
+     - The top's LEF obstructs all of M7 over its outline, including the third
+       of the tracks kept free for the chip's fabric, because the abstract
+       bloats every occupied layer. This holds for every revision.
+     - high
+     - Open. The abstract is to obstruct M7 only outside the reserved tracks,
+       with a check that the hand-off LEF leaves them free.
+     - none yet
+   * - V7
+     - The identity check compares the partitions' LEFs and both levels' DEFs,
+       but not the tops' own LEFs, which the chip swaps.
+     - low
+     - Open.
+     - none yet
+   * - V8
+     - The integration notes did not mention the grade.
+     - low
+     - A Speed grade section in the integration notes, and the third hand-off
+       folder.
+     - ``make handoff``
+   * - V9
+     - The grade's top has the final revision's RTL, so the command's prover is
+       likely to leave the short table's equivalent mutant undecided, as at the
+       final top, and the grade had no pending row for it.
+     - low
+     - A ``tool:`` row for ``lpm_top_fast`` once a run shows the miss, with the
+       same stand-in proof as the final top.
+     - ``lpm_top_fast`` sign-off; ``check-mutant-proof-final``
+   * - V10
+     - The closure plan allowed an RTL patch for the grade alone, which would
+       break the rule that the grade has the final revision's RTL.
+     - low
+     - The grade takes no RTL change of its own. A change goes into the final
+       revision and both are signed off again.
+     - specification, Speed grade
+   * - V11
+     - The 909 ps table gave the top's scan ports 450 ps although chain 31 runs
+       on ``axi_clk`` at 1.0 ns, and mixed inside figures with and without the
+       uncertainty.
+     - low
+     - Corrected in the table.
+     - specification, Speed grade

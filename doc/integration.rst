@@ -146,9 +146,10 @@ place.
 Deliverables
 ------------
 
-``make handoff`` writes both revisions, the base under ``build/handoff/base``
-and the final revision (ECMP) under ``build/handoff/final``, after ``make
-signoff`` has signed them off. Each folder holds a manifest of checksums.
+``make handoff`` writes three revisions, the base under ``build/handoff/base``,
+the final revision (ECMP) under ``build/handoff/final`` and its 1.1 GHz speed
+grade under ``build/handoff/fast``, after ``make signoff`` has signed them off.
+Each folder holds a manifest of checksums.
 
 .. list-table::
    :header-rows: 1
@@ -180,3 +181,19 @@ lookup 10 cycles after the request instead of 8, can return a next hop from a
 group chosen by the request's flow hash, and takes the group commands that the
 base refuses. Its timing views and netlists differ, and the chip must time it
 with its own.
+
+Speed grade
+-----------
+
+The 1.1 GHz speed grade is the final revision laid out again for a 909 ps
+``clk`` and a 1,818 ps ``axi_clk``. It has the final revision's RTL, outline,
+partition places, pins and pin order, so the chip swaps it in with the final
+revision's pin and outline definition and times it with the grade's own views,
+netlists, parasitics and constraints from ``build/handoff/fast``. The chip's
+tree must hold the common edges of ``clk`` and ``axi_clk`` within the same
+20 ps as at 1.0 GHz. Its scan chains have the final revision's lengths, but
+they are stitched by location after the grade's own placement, so which
+flip-flops a chain holds and their order are the grade's own, and test patterns
+come from the grade's netlists.
+Static IR drop was judged with the SRAMs at 2.2 and 1.1 mW, scaled with the
+clock.

@@ -636,8 +636,10 @@ the two shifted right by 16 bits. Each member thus gets a contiguous range of
 hash values, and the ranges differ in length by at most one value, which is as
 even as a modulo would make them. The approved mapping will replace this module
 alone. It must keep the module's ports, give a member below the size for every
-size from 1 to 16, and fit in what S8 leaves it, about 550 ps at SS after the
-size has been selected. The module's output for size 0 is not used.
+size from 1 to 16, and fit in what S8 leaves it after the size has been
+selected. That is about 550 ps at SS at 1.0 GHz and about 480 ps at the 1.1 GHz
+speed grade, whose flat timing reaches the end of the size select at 716 ps
+(Speed grade below), and the approved mapping must meet the smaller figure. The module's output for size 0 is not used.
 
 We chose the multiply over a true modulo for its depth. A modulo by any size
 from 1 to 16 is a division of the hash, about 12 dependent steps of a 5-bit
@@ -673,11 +675,13 @@ The first estimate gave the path 17 gate levels. The review of this revision
 found that it left out the fan-out of the selected size to the 16 partial
 products of its row and the 5% OCV, which together take the margin at 40 ps a
 level. The routed partition settles it. Its latest path is this one, from
-``u_result_select.choice_value[2]`` to ``u_group_result.s8_member[3]``, with 22
-cells in 802 ps after the S7 register's 82 ps clock-to-output, most of them LVT
-and SLVT, and the member register's clock arrives 34 ps before the launching
-register's. Sign-off at SS, with OCV, gives it +40.0 ps of slack (``make
-signoff``, the final partition's sign-off run). The select of the size with its
+``u_result_select.choice_value[2]`` to ``u_group_result.s8_member[3]``. In the
+sign-off run of release 1.2 (``make signoff`` on a fresh clone, record r17) it
+has 17 cells, most of them LVT and SLVT, and 819 ps from the launching
+register's clock pin, 78 ps of which are its clock-to-output. The member
+register's clock arrives 30 ps before the launching register's, and sign-off at
+SS with OCV gives the path +96.4 ps of slack. Hold into the member registers
+has +51.9 ps at FF. The select of the size with its
 fan-out to the 16 groups takes about 390 ps of it. The select of the base runs
 beside it and goes straight to a register. S9 (a 4-bit add with its carry into
 the upper 10 bits, the sum, and the choice of next hop) has ample margin.
@@ -911,9 +915,9 @@ stay as derived in Budgets above. What scales is what is left inside.
      - 359 ps
      - 450 ps plus 100 ps for the top's port buffer and wire, which do not shrink
    * - response register to die pin
+     - 459 ps less 30 ps of uncertainty
      - 429 ps
-     - 
-     - 909 - 450 - 30 ps, counted from the mean register arrival
+     - counted from the mean register arrival
    * - update bus into a partition
      - 200 ps outside
      - 709 ps
@@ -925,10 +929,10 @@ stay as derived in Budgets above. What scales is what is left inside.
    * - synchronized reset into a partition
      - 550 ps outside
      - 359 ps
-     - the cluster's budget, as at 1.0 GHz
+     - the top's synchronizer reaches the farthest partition pin about 461 ps after the mean register arrival (116 ps through its second stage and the test bypass, 345 ps of buffered wire), so 550 ps leaves the top 89 ps
    * - scan ports in functional mode, partition and top
-     - 700 and 450 ps outside
-     - 209 and 459 ps
+     - 700 and 450 ps outside, chain 31 of the top 1.0 ns on ``axi_clk``
+     - 209 and 459 ps, chain 31 818 ps
      - as at 1.0 GHz; the ports carry no data in this mode but keep a budget
    * - AXI4-Lite ports
      - 1.0 ns outside, each way, on ``axi_clk``
@@ -946,6 +950,10 @@ stay as derived in Budgets above. What scales is what is left inside.
      - 824 ps less clock skew
      - 
      - 909 ps less 30 ps uncertainty and 55 ps macro setup with its derate
+   * - a port's path into a clock gate's enable at a partition
+     - 550 ps outside
+     - about 146 ps
+     - 909 - 550 - 30 ps, less the gate's clock, some 136 ps ahead of the registers' mean, and its 47 ps LVT setup (237 ps at 1.0 GHz)
    * - S8 member select, gates and wire
      - 664 ps
      - 
@@ -953,10 +961,17 @@ stay as derived in Budgets above. What scales is what is left inside.
 
 The member select had 755 ps of gates and wire at 1.0 GHz, and the final
 revision's routed path took 741 ps of them (819 ps from the launching clock
-pin, less its 78 ps clock-to-output). It therefore needs about 80 ps from
-synthesis and repair at 909 ps. Synthesis maps the level at the grade's period,
-so it restructures the select of the size and the multiply for the shorter
-cycle before layout starts.
+pin, less its 78 ps clock-to-output). The S8 budget's clock-to-output, setup
+and skew are bounds, and the routed registers measure 79, 17 and 13 ps, so the
+664 ps row is a floor and not a limit. Synthesis maps the level at the grade's
+period, so it restructures the select of the size and the multiply for the
+shorter cycle before layout starts.
+
+The clock gates' enables are the tightest port paths at a partition. The gates
+sit some 130 ps up the tree from the registers' mean arrival, and ``rst_n`` and
+``req_valid`` reach their enables through the 550 ps budget that counts from
+that mean, so about 146 ps are left inside at 909 ps against 237 ps at
+1.0 GHz.
 
 Closure plan
 ~~~~~~~~~~~~
@@ -980,10 +995,11 @@ read from the path reports of a placed or routed layout and mended at its cause
   1.0 GHz.
 
 Macro places inside the partition stay as in the final revision unless a path
-report gives a reason. The RTL stays as it is unless a path report shows that no
-layout change can close a path, in which case the change is a patch on the
-final revision in ``eco/`` that keeps every port, the 10-cycle latency and the
-bench passing.
+report gives a reason. The grade takes no RTL change of its own. Should a path
+report show that no layout change can close a path, the change goes into the
+final revision as a patch in ``eco/`` that keeps every port, the 10-cycle
+latency and the bench passing, and both the final revision and the grade are
+signed off again.
 
 Threshold voltage
 ~~~~~~~~~~~~~~~~~
@@ -995,7 +1011,8 @@ what synthesis and scan insertion gave them, RVT at 1x nearly everywhere. At the
 speed grade repair may also resize the scan flip-flops and take them in LVT and
 SLVT, and the clock gates are LVT. The gates sit some 130 ps up the tree from
 the registers' mean arrival, while their enables come from the reset port,
-whose budget counts from that mean, so an RVT gate's setup missed there. Repair
+whose budget counts from that mean, so an RVT gate's setup missed there by
+4.8 ps in the first layout. Repair
 on global routes keeps 20 ps of setup margin at this grade, as the clock-tree
 stage does, and the routed round mends hold to 8 ps. The SLVT share of each
 level is held to 32% by the floorplan check.

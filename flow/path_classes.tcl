@@ -52,6 +52,7 @@ if {$level eq "lpm_pipe"} {
       in [list inputs {scan_in*}] any \
       out any [list outputs {scan_out*}] \
       chain any [list pins {*/SI}]] \
+    gate_enable [list enable any [list pins {*u_icg/ENA}]] \
     macro_to_row [list read [list cells $macros] [list cells $row_registers]] \
     row_to_macro [list address [list cells $row_registers] [list cells $macros]] \
     member_select [list \
@@ -75,6 +76,7 @@ if {$level eq "lpm_pipe"} {
       in [list inputs {scan_in*}] any \
       out any [list outputs {scan_out*}] \
       chain any [list pins {*/SI u_pipe?/scan_in*}]] \
+    gate_enable [list enable any [list pins {*u_icg/ENA}]] \
     cluster [list \
       request [list inputs {c*_req_*}] any \
       response any [list outputs {c*_rsp_* c*_req_ready}]] \
