@@ -197,3 +197,14 @@ break. A figure the record does not give reads "not recorded".
      - as r16
      - the verdicts of r16, every record figure equal; own checks 21 of 21; --release PASS at the three
        partitions, FAIL at the three tops on the mutant row
+   * - r19_base_top_setup
+     - lpm_top (base, release 1.1 and 1.2 layouts)
+     - clock tree and global route again on copies, sign-off slack
+     - +60.9 release 1.2; +93.5 with 20 ps of margin on global routes
+     - 0
+     - +11.8; +12.5 with the 20 ps margin
+     - not recorded
+     - 0 (router)
+     - 59,692; 59,686
+     - the 43 ps came from the global-route repair's sizing toward its 10 ps margin, not from the spares or
+       the skew; base and final keep the setting, the speed grade takes 20 ps
