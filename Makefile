@@ -257,7 +257,7 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION,GRADE)
+# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION,GRADE,TOP VIEWS' MAKE)
 define revision_checks
 check-floorplan-pipe$(1): $(3)
 	scripts/check_floorplan --level lpm_pipe --def $(2)/lpm_pipe/6_final.def --start $(2)/lpm_pipe/2_1_floorplan.def \
@@ -265,9 +265,11 @@ check-floorplan-pipe$(1): $(3)
 		--limits signoff/lpm_pipe$(if $(6),_$(6)).limits.toml $(if $(6),--grade $(6))
 
 check-floorplan-top$(1): $(3)
+	$(7) $(2)/lpm_top/views/lpm_top.lef
 	scripts/check_floorplan --level lpm_top --def $(2)/lpm_top/6_final.def --chains $(2)/lpm_top/scan_chains.txt \
 		--partition-chains $(2)/lpm_pipe/scan_chains.txt --lef $(2)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending \
-		--limits signoff/lpm_top$(if $(6),_$(6)).limits.toml $(if $(6),--grade $(6))
+		--limits signoff/lpm_top$(if $(6),_$(6)).limits.toml $(if $(6),--grade $(6)) \
+		--abstract $(2)/lpm_top/views/lpm_top.lef
 
 check-scan-pipe$(1): $(3)
 	scripts/scan_shift --top lpm_pipe --netlist $(2)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" \
@@ -295,9 +297,9 @@ check-flat-timing$(1): $(3)
 		--constraints constraints/lpm_top$(if $(6),/$(6))
 endef
 
-$(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base))
-$(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final))
-$(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast))
+$(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base,,$(MAKE) --no-print-directory))
+$(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final,,$(FINAL_MAKE)))
+$(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast,$(FAST_MAKE)))
 
 check-identity: $(TOP)/6_final.gds final-top
 	scripts/check_identity --base-top $(TOP)/6_final.def --final-top $(FINAL)/lpm_top/6_final.def \

@@ -284,9 +284,11 @@ layout and sign-off reports of those layouts.
        of the tracks kept free for the chip's fabric, because the abstract
        bloats every occupied layer. This holds for every revision.
      - high
-     - Open. The abstract is to obstruct M7 only outside the reserved tracks,
-       with a check that the hand-off LEF leaves them free.
-     - none yet
+     - The abstract now obstructs M7 only between the reserved strips, which it
+       reads from the level's M7 blockages, and the floorplan check reads the
+       top's LEF and fails where an M7 obstruction covers a reserved strip.
+     - ``fabric_abstract`` in ``check-floorplan-top`` of every revision; the
+       self test's bad LEF
    * - V7
      - The identity check compares the partitions' LEFs and both levels' DEFs,
        but not the tops' own LEFs, which the chip swaps.

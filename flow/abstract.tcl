@@ -13,3 +13,43 @@ write_timing_model -library_name ${level}_$corner $::env(VIEWS)/${level}_$corner
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$level.lef
 }
+
+# The chip's fabric may route on the M7 tracks that the level keeps free over its full height, so the
+# abstract obstructs M7 only between them, and not over the whole outline as a bloated layer would be.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set reserved {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7" && [$box yMin] <= [$die yMin] && [$box yMax] >= [$die yMax]} {
+    lappend reserved [list [$box xMin] [$box xMax]]
+  }
+}
+if {$corner eq "slow" && [llength $reserved]} {
+  set units [expr {double([$block getDbUnitsPerMicron])}]
+  set height [expr {[$die yMax] / $units}]
+  set rectangles {}
+  set x [$die xMin]
+  foreach strip [lsort -integer -index 0 $reserved] {
+    lassign $strip low high
+    if {$low > $x} {
+      lappend rectangles [format "     RECT  %g 0 %g %g ;" [expr {$x / $units}] [expr {$low / $units}] $height]
+    }
+    set x [expr {max($x, $high)}]
+  }
+  if {$x < [$die xMax]} {
+    lappend rectangles [format "     RECT  %g 0 %g %g ;" [expr {$x / $units}] [expr {[$die xMax] / $units}] $height]
+  }
+  set file [open $::env(VIEWS)/$level.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set at [lsearch -exact $lines "    LAYER M7 ;"]
+  if {$at < 0 || ![regexp {^     RECT  0 0 } [lindex $lines $at+1]] || [regexp {RECT} [lindex $lines $at+2]]} {
+    error "abstract: the LEF has no single M7 obstruction over the outline to open the reserved tracks in"
+  }
+  set lines [lreplace $lines $at+1 $at+1 {*}$rectangles]
+  set file [open $::env(VIEWS)/$level.lef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "abstract: M7 obstructed in [llength $rectangles] strips between [llength $reserved] reserved ones"
+}
