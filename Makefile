@@ -301,17 +301,21 @@ $(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,
 $(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final,,$(FINAL_MAKE)))
 $(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast,$(FAST_MAKE)))
 
-check-identity: $(TOP)/6_final.gds final-top
+check-identity: $(TOP)/6_final.gds $(TOP_VIEW_FILES) final-top
+	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
 	scripts/check_identity --base-top $(TOP)/6_final.def --final-top $(FINAL)/lpm_top/6_final.def \
 		--base-partition $(PIPE)/6_final.def --final-partition $(FINAL)/lpm_pipe/6_final.def \
-		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef
+		--base-lef $(VIEWS)/lpm_pipe.lef --final-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef \
+		--base-top-lef $(TOP_VIEWS)/lpm_top.lef --final-top-lef $(FINAL)/lpm_top/views/lpm_top.lef
 
 # the speed grade drops in for the final revision: the same outline, partition places and pins
 check-identity-fast: final-top fast-top
+	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
 	$(FAST_MAKE) $(FAST)/lpm_top/views/lpm_top.lef
 	scripts/check_identity --base-top $(FINAL)/lpm_top/6_final.def --final-top $(FAST)/lpm_top/6_final.def \
 		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(FAST)/lpm_pipe/6_final.def \
-		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(FAST)/lpm_pipe/views/lpm_pipe.lef
+		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(FAST)/lpm_pipe/views/lpm_pipe.lef \
+		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(FAST)/lpm_top/views/lpm_top.lef
 
 # the change: the final top's layout unchanged, with the partition's outline and pins, its partition's chains,
 # and flat timing of the final top with it

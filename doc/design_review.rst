@@ -293,8 +293,10 @@ layout and sign-off reports of those layouts.
      - The identity check compares the partitions' LEFs and both levels' DEFs,
        but not the tops' own LEFs, which the chip swaps.
      - low
-     - Open.
-     - none yet
+     - The identity check also compares the tops' LEFs, their size, origin
+       and every pin, between base and final and between final and grade.
+     - ``check-identity`` and ``check-identity-fast``; the self test's moved
+       pin
    * - V8
      - The integration notes did not mention the grade.
      - low
