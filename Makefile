@@ -8,10 +8,10 @@ include tools/flow.mk
 .PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top signoff-pipe-final signoff-top-final
 all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast
 
-# the README's pictures of the final levels, coarser than the build's, the final partition's spares and the
-# rehearsal's changed nets; generated, committed with this rule
+# the README's pictures of the final levels, coarser than the build's, the final partition's spares, the
+# rehearsal's changed nets and the speed grade's levels; generated, committed with this rule
 .PHONY: doc-pictures
-doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco
+doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast
 	PICTURE_DEF=$(PIPE)/6_final.def PICTURE_PNG=doc/lpm_pipe.png PICTURE_RESOLUTION=0.12 \
 		$(DRAW) flow/picture.tcl > $(PIPE)/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/lpm_top.png PICTURE_RESOLUTION=0.3 \
@@ -22,7 +22,12 @@ doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco
 		PICTURE_CELLS='spare_d00_*' PICTURE_NETS=$(ECO_BUILD)/lpm_pipe/reports/6_final.changed_nets.txt \
 		PICTURE_AREA="$$(cat $(ECO_BUILD)/lpm_pipe/reports/6_final.eco_area.txt)" \
 		$(DRAW) flow/picture.tcl > $(ECO_BUILD)/lpm_pipe/logs/doc_picture.log 2>&1
-	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_$(ECO).png
+	PICTURE_DEF=$(FAST)/lpm_pipe/6_final.def PICTURE_PNG=doc/lpm_pipe_fast.png PICTURE_RESOLUTION=0.12 \
+		$(DRAW) flow/picture.tcl > $(FAST)/lpm_pipe/logs/doc_picture.log 2>&1
+	PICTURE_DEF=$(FAST)/lpm_top/6_final.def PICTURE_PNG=doc/lpm_top_fast.png PICTURE_RESOLUTION=0.3 \
+		PARTITION_VIEWS=$(OUT)/fast/lpm_pipe/views $(DRAW) flow/picture.tcl > $(FAST)/lpm_top/logs/doc_picture.log 2>&1
+	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_$(ECO).png \
+		&& test -s doc/lpm_pipe_fast.png && test -s doc/lpm_top_fast.png
 
 # final revision: the patches in eco/ applied to a copy of the RTL and bench, laid out from the base's floorplan
 FINAL := $(BUILD)/final

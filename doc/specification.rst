@@ -681,7 +681,9 @@ has 17 cells, most of them LVT and SLVT, and 819 ps from the launching
 register's clock pin, 78 ps of which are its clock-to-output. The member
 register's clock arrives 30 ps before the launching register's, and sign-off at
 SS with OCV gives the path +96.4 ps of slack. Hold into the member registers
-has +51.9 ps at FF. The select of the size with its
+has +51.9 ps at FF. At the 1.1 GHz speed grade the same path, rebuilt by
+synthesis at 909 ps, has +57.7 ps of setup at SS and +67.6 ps of hold at FF in
+the grade's sign-off run (record r20). The select of the size with its
 fan-out to the 16 groups takes about 390 ps of it. The select of the base runs
 beside it and goes straight to a register. S9 (a 4-bit add with its carry into
 the upper 10 bits, the sum, and the choice of next hop) has ample margin.
