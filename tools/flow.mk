@@ -174,7 +174,7 @@ $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
 
 # clock tree, then repair at both corners
 $(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_spares.odb
-	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl $(HOOKS)/clock_tree.tcl \
+	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl tools/hooks/clock_tree.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
@@ -271,7 +271,8 @@ ECO_VIEW_FILES := $(addprefix $(ECO_PIPE)/views/,lpm_pipe.lef lpm_pipe_slow.lib 
 ECO_PATCH := eco/$(ECO)_patch.tcl
 
 $(ECO_PIPE)/6_final.inputs: FORCE
-	$(call inputs,$(ECO_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
+	$(call inputs,$(ECO_PIPE)/1_synth.v $(FINAL)/lpm_pipe/6_final.odb $(FINAL)/lpm_pipe/6_final.def \
+		$(FINAL)/lpm_pipe/6_final.spef $(FLOW_COMMON) \
 		flow/eco_change.tcl flow/lpm_pipe/eco_change.tcl $(ECO_PATCH) $(call func_sdc,lpm_pipe),)
 
 $(ECO_PIPE)/6_final.odb: $(ECO_PIPE)/6_final.inputs
