@@ -132,7 +132,8 @@ as signed off. The steps for a change named ``eco2``:
    and after, and stops with a message if no free spare offers a function.
 7. Run ``make signoff-run-pipe-eco2 signoff-run-top-eco2 ECO=eco2``. The
    partition must give SIGNOFF PASS, with ``frozen`` (base layers, pins, pin
-   order, outline and the layers above M6), ``equiv`` against the changed RTL's
+   order, outline and every layer that the stage's list of layers changed
+   leaves out, written into the configuration's ``layers``), ``equiv`` against the changed RTL's
    netlist and ``rtl`` against the changed RTL. The top must give the final
    top's verdict. Then run ``make check-scan-pipe-eco2 check-flat-timing-eco2
    check-eco-refusal ECO=eco2``, which must pass, and ``make ci ECO=eco2`` for

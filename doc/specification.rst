@@ -549,12 +549,28 @@ A change is made on the routed final partition by the ECO stage (``make eco``).
 The changed RTL is synthesized alone, and its registers must keep the names of
 the routed netlist. A patch script, written by hand for each change, names the
 registers and nets and asks for gates by function. The stage takes the nearest
-free spare of that function to the nets' pins, moves the loads onto its output,
-routes the changed nets incrementally and writes the partition with its views
-and GDS. It stops with a message when no free spare offers a function. No cell
-may move or change size, and the fill stays. The final top keeps its own layout
-and is timed with the changed partition's views. The integration notes give the
-steps.
+free spare of that function to the nets' pins and moves the loads onto its
+output. It stops with a message when no free spare offers a function. No cell
+may move or change size, and the fill stays.
+
+Only the nets that the patch changed are routed again, and only on M1 to M4, so
+that their new wires touch the lower masks alone. Left to itself the router
+moves the wires of other nets to make room, so while the changed nets are
+routed every other net is held as fixed special wire, and afterwards its own
+wire is put back as it was. The stage reads the routed partition from its DEF
+for this, because nets can be held only in a design read that way. It then
+checks the whole partition for routing violations and broken wiring, compares
+every net's wires and every layer's shapes with the start, and stops if a net
+outside the patch has changed.
+
+A changed net also gives up its old wire. In the rehearsal four of the hash
+nets had a hop of 1.4 to 2.7 um on M5, and their new routes stay on M1 to M4,
+so M5 and V4 change by that removal alone. The rehearsal's sign-off therefore
+holds V5 and every layer above it unchanged. A later change states its own
+frozen layers in the same way, from the stage's list of layers changed.
+
+The final top keeps its own layout and is timed with the changed partition's
+views. The integration notes give the steps.
 
 Final revision
 --------------
@@ -755,8 +771,8 @@ already take the inverted hash bits. The fold lies on the hash side of the
 multiply, and the hash comes straight from its S7 register, while the latest S8
 path runs through the size select, so the S8 budget above holds. The ECO
 stage's own timing of the routed partition gives the paths into the member
-registers +85.3 ps at SS before the change and +85.1 ps after, while the paths
-from the hash registers go from +328.5 to +267.7 ps.
+registers +85.3 ps at SS before the change and +83.7 ps after, while the paths
+from the hash registers go from +328.5 to +266.5 ps.
 
 The rehearsal is kept as two patches in ``eco/``, one for ``lpm_member_select``
 and one for the bench, on top of the final revision. ``make eco1-src`` applies

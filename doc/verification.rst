@@ -463,7 +463,7 @@ The rehearsal's layout is checked by the sign-off of ``lpm_pipe_eco1`` and
 ``lpm_top_eco1``: ``equiv`` proves the patched partition equal to the changed
 RTL's netlist, ``rtl`` to the changed RTL, ``gatesim`` runs the bench on the
 patched netlist, and ``frozen`` holds every cell, the fill, the pins and the
-layers above M6 of the final partition. ``make checks`` adds the partition's
+layers from V5 up of the final partition, which the changed nets leave alone. ``make checks`` adds the partition's
 scan chains (``check-scan-pipe-eco1``), flat timing of the final top with the
 patched partition (``check-flat-timing-eco1``), the top's layout against the
 final top's (``check-identity-eco1``), and a patch that asks for more XNOR2

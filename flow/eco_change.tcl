@@ -1,18 +1,33 @@
-# functional ECO in metal only: a patch script reconnects the routed database onto free spares, and the
-# changed nets are routed again incrementally. No placed cell moves or changes size, and the fill stays.
-# The level's own script sets signal_layers and sources this file; START is the routed database, PATCH the
-# patch script and SYNTH_NETLIST the changed RTL's synthesized netlist.
+# functional ECO in metal only: a patch script reconnects the routed design onto free spares, and only the
+# nets that it changed are routed again. No placed cell moves or changes size, and the fill stays.
+# The level's own script sets signal_layers, the layers of the changed nets, and sources this file; START is
+# the routed database, PATCH the patch script and SYNTH_NETLIST the changed RTL's synthesized netlist.
 source $::env(FLOW_DIR)/lib.tcl
-read_db $::env(START)
+
+# The other nets are held as special wires below, which the router can do only in a design read from DEF
+# (from the database it crashes), so the session starts from the DEF that was written beside START.
+read_def [file rootname $::env(START)].def
 set ::clock_tree_built 1
 read_sdc $::env(CONSTRAINTS)/func.sdc
 set_propagated_clock [all_clocks]
 set_thread_count 4
 set top_layer [lindex [split $signal_layers -] 1]
-set_routing_layers -signal $signal_layers -clock M4-$top_layer
+set_routing_layers -signal $signal_layers
 set reports $::env(REPORTS)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# the spares' dont_touch, which DEF does not carry
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && ![string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[string match spare_* [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 
 # registers by their RTL names: without the escapes that the database keeps and the cell suffix of synthesis
 proc register_name {name} {
@@ -156,42 +171,67 @@ proc move_loads {from to} {
   lappend touched_nets $from $to
 }
 
-# wires by layer and by net, for what the route changed
+# a via shape's via, from the library or the design
+proc shape_via {shape} {
+  set via [$shape getTechVia]
+  if {$via eq "NULL"} {
+    set via [$shape getVia]
+  }
+  return $via
+}
+
+# a via as its cut layer, name and corner
+proc via_item {via x y} {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getType] eq "CUT"} {
+      return "[[$box getTechLayer] getName] [$via getName] $x $y"
+    }
+  }
+  error "eco: via [$via getName] has no cut"
+}
+
+# Each net's wire as a sorted list of layer and shape, and each layer's shapes, special wires included,
+# for what the route changed.
 proc wire_signatures {} {
   set shape [odb::dbShape]
   set walker [odb::dbWireShapeItr]
-  set layers [dict create]
   set nets [dict create]
+  set layers [dict create]
   foreach net [[ord::get_db_block] getNets] {
+    set items {}
     set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set text ""
-    $walker begin $wire
-    while {[$walker next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
+    if {$wire ne "NULL"} {
+      $walker begin $wire
+      while {[$walker next $shape]} {
+        if {[$shape isVia]} {
+          lappend items [via_item [shape_via $shape] [$shape xMin] [$shape yMin]]
+        } else {
+          lappend items "[[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
         }
-        set layer ""
-        foreach box [$via getBoxes] {
-          if {[[$box getTechLayer] getType] eq "CUT"} {
-            set layer [[$box getTechLayer] getName]
-          }
-        }
-        set item "[$via getName] [$shape xMin] [$shape yMin]"
-      } else {
-        set layer [[$shape getTechLayer] getName]
-        set item "[$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
       }
-      dict append layers $layer "[$net getName] $item;"
-      append text "$layer $item;"
+      dict set nets [$net getName] [lsort $items]
     }
-    dict set nets [$net getName] $text
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lappend items [via_item $via [$box xMin] [$box yMin]]
+        } else {
+          lappend items "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+    }
+    foreach item $items {
+      dict lappend layers [lindex $item 0] [lrange $item 1 end]
+    }
   }
-  return [list $layers $nets]
+  dict for {layer items} $layers {
+    dict set layers $layer [lsort $items]
+  }
+  return [list $nets $layers]
 }
 
 # worst slack of the member select's paths, to the member registers and from the hash registers, in ps
@@ -215,7 +255,7 @@ proc member_select_slack {} {
 
 read_spef $::env(START_SPEF)
 set before_slack [member_select_slack]
-lassign [wire_signatures] layers_before nets_before
+lassign [wire_signatures] nets_before layers_before
 set cells_before {}
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin] [$inst getOrient]]
@@ -243,20 +283,73 @@ if {[llength $synthesized] != [llength $placed] || [llength $missing]} {
 }
 puts "eco: [llength $placed] registers, the same names in the changed RTL's netlist"
 
-# the patch, routed again incrementally
-global_route -start_incremental
+# the patch
 set moved_pins {}
 source $::env(PATCH)
 set touched_nets [lsort -unique $touched_nets]
+set touched_names [lsort [lmap net $touched_nets {$net getName}]]
 foreach net $touched_nets {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/6_final.drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
+
+# Every other net is held while the changed nets are routed: its wire is taken off, and its shapes stand
+# in as special wire, which the router leaves in place. Left free, it moved the wires of 562 nets for a
+# patch of 27.
+set held {}
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [lsearch -exact -sorted $touched_names [$net getName]] >= 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set special [odb::dbSWire_create $net ROUTED]
+    $walker begin $wire
+    while {[$walker next $shape]} {
+      if {[$shape isVia]} {
+        set via [shape_via $shape]
+        set box [$via getBBox]
+        odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] [expr {[$shape yMin] - [$box yMin]}] NONE
+      } else {
+        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+      }
+    }
+    $wire detach
+  }
+  $net setSpecial
+  lappend held $net $wire
+}
+puts "eco: [expr {[llength $held] / 2}] nets held, [llength $touched_nets] routed"
+
+# the changed nets alone
+global_route
+detailed_route -output_drc $reports/6_final.route_drc.rpt -bottom_routing_layer M1 -top_routing_layer $top_layer \
   -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1 -verbose 1
-global_connect
+
+# the held nets back as they were
+foreach {net wire} $held {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  if {$wire ne "NULL"} {
+    $wire attach $net
+  }
+}
+
+# the whole design checked as it now stands, held wires included
+detailed_route -check_only -output_drc $reports/6_final.drc.rpt -verbose 1
+set file [open $reports/6_final.drc.rpt]
+set violations [regexp -all -line {^violation type:} [read $file]]
+close $file
+set faults [check_wiring]
+if {$violations || $faults} {
+  error "eco: the routed change leaves $violations violations ($reports/6_final.drc.rpt) and $faults wiring faults"
+}
+puts "eco: 0 routing violations, 0 wiring faults"
 check_placement -verbose
 
 # Nothing placed may have moved or changed, and nothing may be new.
@@ -273,21 +366,32 @@ if {[llength $changed] || [llength [$block getInsts]] != [dict size $cells_befor
   error "eco: the change is not metal only: [lrange $changed 0 9]"
 }
 
-# what the route changed
-lassign [wire_signatures] layers_after nets_after
+# what the route changed: the nets whose wires differ, and the layers whose shapes differ
+lassign [wire_signatures] nets_after layers_after
 set rerouted {}
-dict for {name text} $nets_after {
-  if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne $text} {
+foreach name [lsort -unique [concat [dict keys $nets_before] [dict keys $nets_after]]] {
+  set before [expr {[dict exists $nets_before $name] ? [dict get $nets_before $name] : {}}]
+  set after [expr {[dict exists $nets_after $name] ? [dict get $nets_after $name] : {}}]
+  if {$before ne $after} {
     lappend rerouted $name
   }
 }
 set layers_changed {}
 foreach layer [lsort -unique [concat [dict keys $layers_before] [dict keys $layers_after]]] {
-  set before [expr {[dict exists $layers_before $layer] ? [dict get $layers_before $layer] : ""}]
-  set after [expr {[dict exists $layers_after $layer] ? [dict get $layers_after $layer] : ""}]
+  set before [expr {[dict exists $layers_before $layer] ? [dict get $layers_before $layer] : {}}]
+  set after [expr {[dict exists $layers_after $layer] ? [dict get $layers_after $layer] : {}}]
   if {$before ne $after} {
     lappend layers_changed $layer
   }
+}
+set others {}
+foreach name $rerouted {
+  if {[lsearch -exact -sorted $touched_names $name] < 0} {
+    lappend others $name
+  }
+}
+if {[llength $others]} {
+  error "eco: [llength $others] nets outside the patch changed: [lrange $others 0 9]"
 }
 set antenna_violations [check_antennas -report_file $reports/6_final.antenna.rpt]
 

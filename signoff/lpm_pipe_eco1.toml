@@ -83,11 +83,13 @@ names = ["test_mode"]
 reason = "test_mode has no reset synchronizer to bypass inside the partition"
 
 # The change is metal only: every cell of the final partition stays where it was, and the patch uses spares.
+# Its nets are routed on M1 to M4 with every other wire held. Four of them lose a short hop on M5, which
+# changes M5 and V4 by the removal alone, so the layers from V5 up keep the final partition's shapes.
 [frozen]
 start = "build/final/lpm_pipe/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "a late change to the member select must reach the final partition through its spare cells and metal alone"
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+reason = "a late change to the member select must reach the final partition through its spare cells and the masks of M1 to M5 and V1 to V4 alone"
 
 # the final revision's own goals, which the limits state only for the top
 [[goal]]

@@ -1,3 +1,3 @@
-# lpm_pipe functional ECO: M1 to M6, as routed
-set signal_layers M2-M6
+# lpm_pipe functional ECO: the changed nets on M1 to M4 alone, every other net as routed
+set signal_layers M2-M4
 source $::env(FLOW_DIR)/eco_change.tcl
