@@ -22,13 +22,28 @@ lpm_pipe_eco1,core_area_um2,13361.3
 lpm_pipe_eco1,die_area_um2,13633.2
 lpm_pipe_eco1,excepted_endpoints,0
 lpm_pipe_eco1,exceptions,4
-lpm_pipe_eco1,hold_slack_ns,0.010297
+lpm_pipe_eco1,hold_slack_ns,0.010231
 lpm_pipe_eco1,period_ns,1
-lpm_pipe_eco1,power_mw,41.1106
-lpm_pipe_eco1,setup_slack_ns,0.069914
+lpm_pipe_eco1,power_mw,41.1111
+lpm_pipe_eco1,setup_slack_ns,0.069915
 lpm_pipe_eco1,synth_cells,12366
 lpm_pipe_eco1,timed_endpoints,37963
-lpm_pipe_eco1,wire_length_um,207122
+lpm_pipe_eco1,wire_length_um,207118
+lpm_pipe_fast,bench_lookups_lost_per_row,4.008
+lpm_pipe_fast,bench_lookups_per_cycle,4
+lpm_pipe_fast,bench_max_latency_cycles,10
+lpm_pipe_fast,cell_area_um2,2976.33
+lpm_pipe_fast,core_area_um2,13361.3
+lpm_pipe_fast,die_area_um2,13633.2
+lpm_pipe_fast,excepted_endpoints,0
+lpm_pipe_fast,exceptions,4
+lpm_pipe_fast,hold_slack_ns,0.007368
+lpm_pipe_fast,period_ns,0.909
+lpm_pipe_fast,power_mw,44.9488
+lpm_pipe_fast,setup_slack_ns,0.010778
+lpm_pipe_fast,synth_cells,12336
+lpm_pipe_fast,timed_endpoints,37963
+lpm_pipe_fast,wire_length_um,207635
 lpm_pipe_final,bench_lookups_lost_per_row,4.008
 lpm_pipe_final,bench_lookups_per_cycle,4
 lpm_pipe_final,bench_max_latency_cycles,10
@@ -74,6 +89,21 @@ lpm_top_eco1,setup_slack_ns,0.087042
 lpm_top_eco1,synth_cells,17859
 lpm_top_eco1,timed_endpoints,39105
 lpm_top_eco1,wire_length_um,270237
+lpm_top_fast,bench_lookups_lost_per_row,4.008
+lpm_top_fast,bench_lookups_per_cycle,4
+lpm_top_fast,bench_max_latency_cycles,10
+lpm_top_fast,cell_area_um2,3429.9
+lpm_top_fast,core_area_um2,76116.5
+lpm_top_fast,die_area_um2,76745.4
+lpm_top_fast,excepted_endpoints,2357
+lpm_top_fast,exceptions,5
+lpm_top_fast,hold_slack_ns,0.01289
+lpm_top_fast,period_ns,0.909
+lpm_top_fast,power_mw,17.3287
+lpm_top_fast,setup_slack_ns,0.066463
+lpm_top_fast,synth_cells,17655
+lpm_top_fast,timed_endpoints,39105
+lpm_top_fast,wire_length_um,270496
 lpm_top_final,bench_lookups_lost_per_row,4.008
 lpm_top_final,bench_lookups_per_cycle,4
 lpm_top_final,bench_max_latency_cycles,10
