@@ -208,3 +208,23 @@ break. A figure the record does not give reads "not recorded".
      - 59,692; 59,686
      - the 43 ps came from the global-route repair's sizing toward its 10 ps margin, not from the spares or
        the skew; base and final keep the setting, the speed grade takes 20 ps
+   * - r18_eco_held_nets
+     - lpm_pipe (rehearsal)
+     - ECO stage with every other net held, sign-off
+     - +69.9
+     - 0
+     - +10.2
+     - not recorded
+     - 0 markers outside the stock classes
+     - as r16
+     - 27 nets rerouted instead of 562, layers changed M1 to M5 and V1 to V4; V5 and up frozen; SIGNOFF PASS
+   * - r20_speed_grade
+     - lpm_pipe_fast, lpm_top_fast
+     - three layouts at 909 ps, sign-off of the third with --record
+     - first layout -4.8 (partition, sign-off slack); third +10.8 / +66.5, +48.1 flat
+     - 0
+     - +3.5 (second layout); third +7.4 / +12.9, +11.4 flat
+     - not recorded
+     - 0 markers outside the stock classes
+     - 2,976 (partition), 3,430 (top's own)
+     - partition SIGNOFF PASS; top fails on the mutant row (pending) and, in that run only, levels
