@@ -463,9 +463,28 @@ The rehearsal's layout is checked by the sign-off of ``lpm_pipe_eco1`` and
 ``lpm_top_eco1``: ``equiv`` proves the patched partition equal to the changed
 RTL's netlist, ``rtl`` to the changed RTL, ``gatesim`` runs the bench on the
 patched netlist, and ``frozen`` holds every cell, the fill, the pins and the
-layers from V5 up of the final partition, which the changed nets leave alone. ``make checks`` adds the partition's
-scan chains (``check-scan-pipe-eco1``), flat timing of the final top with the
+layers from V5 up of the final partition, which the changed nets leave
+alone. ``make checks`` adds the partition's scan chains (``check-scan-pipe-eco1``), flat timing of the final top with the
 patched partition (``check-flat-timing-eco1``), the top's layout against the
 final top's (``check-identity-eco1``), and a patch that asks for more XNOR2
 spares than the partition holds, which the ECO stage must refuse
 (``check-eco-refusal``).
+
+Speed grade
+~~~~~~~~~~~
+
+The 1.1 GHz speed grade has the final revision's RTL and bench, unchanged, so
+its function is verified by the final revision's bench. Sign-off runs that
+bench on the grade's RTL and routed netlists with the clock at 0.909 ns, which
+it passes to every run as ``+period_ns``. Coverage and mutants are drawn from
+the same RTL and give the final revision's figures. CI runs the grade's lock,
+design description and early checks only, because its bench, coverage and
+mutants are those of the final revision, which CI runs already.
+
+What is the grade's own is its layout. ``make checks`` runs on it the floorplan
+check (with the grade's flow settings and the top's LEF), scan shift through
+every chain of both netlists, the four-state simulation on the netlists, flat
+timing at 909 ps with the partition clock against the top's, and the identity
+check against the final revision, which compares outlines, partition places,
+every pin of both levels and both levels' LEFs.
+

@@ -5,32 +5,29 @@ for IPv4 and IPv6 routes of 256 tenants, one lookup pipe for each of the four
 packet-processing clusters, and an update engine that takes route commands
 over AXI4-Lite and broadcasts row writes to every pipe. It is built in ASAP7
 at 1.0 GHz as four hardened `lpm_pipe` partitions in a row, placed by the top
-`lpm_top`. It ships in two revisions with the same outline, partition places
-and pins: the base, and the final revision, which adds ECMP (a route may name
-one of 16 next-hop groups, and the request's flow hash picks the member).
+`lpm_top`. It ships in three revisions with the same outline, partition places
+and pins: the base, the final revision, which adds ECMP (a route may name one
+of 16 next-hop groups, and the request's flow hash picks the member), and a
+1.1 GHz speed grade of the final revision.
 
 ![lpm_top routed](doc/lpm_top.png)
 
 The top, routed: the west column with the AXI4-Lite slave, command buffer,
 shadows and update engine, the four partitions with 6 um channels, and the
 update bus in the south strip. The partition is shown in `doc/lpm_pipe.png`.
-These pictures and those of the spares and the rehearsal below are made by
-`make doc-pictures` from the final DEFs.
+These pictures and those of the spares, the rehearsal and the speed grade
+below are made by `make doc-pictures` from the final DEFs.
 
 ## Status
 
-Release 1.2 adds spare cells to both levels of both revisions, an ECO stage
-that turns an RTL change into a metal-only change of the routed final
-partition, and a rehearsal of a member-select change made that way (`eco1`,
-configurations `lpm_pipe_eco1` and `lpm_top_eco1`). The rehearsal is not a
-shipping revision and not the approved mapping. Release 1.2 is commit cd627fb.
-It is **not signed off** at the tops. The verdicts below came from `signoff
-run --record` of each configuration (record `runs/r16_spares_eco.rst`), which
-wrote `runs/signoff.csv`, and one `make signoff` on a fresh clone of cd627fb
-with an empty build folder gave the same verdicts and figures, with the own
-checks 21 of 21 (record `runs/r17_release.rst`). In the `--release` runs of
-that clone the partitions passed and all three tops failed on the mutant row,
-the base top included, because the prover did not decide the mutant there.
+Release 1.3 adds the 1.1 GHz speed grade of the final revision, a drop-in
+with the final revision's RTL, outline, partition places and pins, laid out
+again at 909 ps (configurations `lpm_pipe_fast` and `lpm_top_fast`). The ECO
+stage now changes only the patch's own nets, and the rehearsal's frozen layers
+are V5 and every layer above. It is **not signed off** at the tops. The
+verdicts below come from `signoff run --record` of each configuration
+(records `runs/r16_spares_eco.rst`, `runs/r18_eco_held_nets.rst` and
+`runs/r20_speed_grade.rst`), which wrote `runs/signoff.csv`.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -38,24 +35,41 @@ the base top included, because the prover did not decide the mutant there.
 | `lpm_top` | top | base | SIGNOFF PASS, mutants 26 of 30; OPEN on the pending `tool:` row when the prover runs out of time (see below) |
 | `lpm_pipe_final` | partition | final | SIGNOFF PASS |
 | `lpm_top_final` | top | final | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
-| `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, layers above M6), `equiv` and `rtl` against the changed RTL |
+| `lpm_pipe_fast` | partition | speed grade | SIGNOFF PASS at 909 ps, with `frozen` (pins, pin order, outline of the final partition) |
+| `lpm_top_fast` | top | speed grade | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
+| `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, V5 and every layer above), `equiv` and `rtl` against the changed RTL |
 | `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 
 The open item is the same at every top. The top's mutant draw holds a mutant
 of the short table's length compare that is equivalent (the compare is
 `length > 3`, which reads bits 3 and 2, and the mutant inverts bit 0). The
 sign-off command gives each survivor a second proof step under a CPU limit of
-20 s. On the whole top this mutant's step often reaches the limit and is ended
-by it, so the mutant counts as a survivor. The same step run by hand without
-the limit proved it equivalent after 31 s of CPU (38 s in the final top), and
-the command's `patience` setting does not raise the limit
+20 s. On the whole top this mutant's step often reaches the limit, so the
+mutant counts as a survivor. The same step run by hand without the limit
+proved it equivalent after 31 s of CPU (38 s in the final top), and the
+command's `patience` setting does not raise the limit
 (`runs/r14_top_mutant_proofs.rst`). In the base top's record run of release
 1.2 the step finished in time, so that top gave 26 of 30 and SIGNOFF PASS with
-the row unused. The final and rehearsal tops did not. In its place `make
-checks` proves `lpm_short_table` with this mutation equal to the original
-module with the machine's equivalence tool, on both revisions
+the row unused. The final, speed-grade and rehearsal tops did not. In its
+place `make checks` proves `lpm_short_table` with this mutation equal to the
+original module with the machine's equivalence tool, on both RTL revisions
 (`tools/mutant_proof.sh`). The other four survivors change no port by the
 state arguments in the verification document, which are not proved.
+
+### Speed grade
+
+![speed grade top](doc/lpm_top_fast.png)
+
+The speed grade's top, routed (the partition is in `doc/lpm_pipe_fast.png`).
+It keeps every place and pin of the final revision. Synthesis maps both levels
+again at 909 ps, and the grade's own flow settings (`flow/grade_fast.tcl`) let
+repair resize the scan flip-flops and take them in LVT and SLVT, make the clock
+gates LVT, keep 20 ps of setup margin on global routes and mend hold to 8 ps on
+the routed levels. The first layout, with the final revision's settings,
+missed by 4.8 ps on the reset into clock-gate enables, whose clock pins sit
+about 130 ps up the tree; the plan, budgets and review are in the
+specification (Speed grade) and the design review (V1 to V11), the closure in
+`runs/r20_speed_grade.rst`. Its figures are in the targets table below.
 
 ### Spare cells and the rehearsal
 
@@ -81,11 +95,11 @@ database in metal only:
 |---|---|
 | spares used | 8 XNOR2 (the hash registers have QN alone): 7 of the dense cluster, 1 of cluster `c05` |
 | nets changed by the patch | 27 (16 hash nets, 8 fold outputs, 3 tie nets), 45 loads moved |
-| nets whose wires changed | 562: the router's completion pass adds M1 pin patches on 520 nets and moves wires on M2 to M6 of about 200 |
-| layers changed | M1 to M6, V1 to V5; frozen and unchanged: V6, M7, V7, M8, V8, M9 |
+| nets whose wires changed | 27, the patch's own (562 in release 1.2) |
+| layers changed | M1 to M5, V1 to V4; frozen and unchanged: V5, M6, V6, M7, V7, M8, V8, M9 |
 | cells added, removed, moved or resized | 0 (`frozen`, `base_layers` 0 changes) |
-| member select, setup at SS into the member registers | +85.3 ps before, +85.1 ps after (the stage's timing) |
-| member select, setup at SS from the hash registers | +328.5 ps before, +267.7 ps after |
+| member select, setup at SS into the member registers | +85.3 ps before, +83.7 ps after (the stage's timing) |
+| member select, setup at SS from the hash registers | +328.5 ps before, +266.5 ps after |
 | partition setup SS / hold SS / hold FF | +69.9 / +21.0 / +10.3 ps (final: +69.9 / +21.0 / +10.2) |
 | top setup SS / hold FF, timed through the rehearsal partition's views | +87.0 / +11.0 ps, as the final top |
 | flat timing, final top with the rehearsal partition | setup +66.4 ps, hold +11.0 ps (FF), as the final revision |
@@ -93,10 +107,12 @@ database in metal only:
 ![the rehearsal's changed nets](doc/lpm_pipe_eco1.png)
 
 The rehearsal's changed nets (yellow) around the dense spare cluster (green).
-The router changes more than the patch asks: after routing the changed nets it
-runs a pass over the whole partition that no option left out
-(`tools/README.rst`), so only the layers above M6, which the partition does not
-use, stay frozen. The rehearsal top is the final top's layout byte for byte.
+Left to itself the router changed the wires of 562 nets for this patch. The
+ECO stage now holds every other net as fixed wire while it routes the changed
+nets on M1 to M4, so only the patch's 27 nets change (record `runs/r18_eco_held_nets.rst`).
+Four of them lose a short hop on M5 with the loads that moved, so M5 and V4
+change by that removal, and V5 and every layer above stay frozen. The rehearsal
+top is the final top's layout byte for byte.
 The command refuses a frozen start equal to the final layout, so its `frozen`
 judges ports, netlist and clock tree from the final top's netlist, and `make
 checks` compares the two DEFs (`check-identity-eco1`). The integration notes
@@ -136,9 +152,10 @@ keeps these pins. The final revision's RTL and bench are patches in `eco/`,
 which make applies to a copy under `build/final/src`, so the base's RTL,
 scripts and databases rebuild unchanged.
 
-Release 1.2 changes no RTL of either revision: the spares are placed by the
-layout flow, and the rehearsal's RTL and bench are patches on the final
-revision in `eco/`, applied to a copy under `build/eco1/src`.
+Releases 1.2 and 1.3 change no RTL of either revision: the spares are placed by
+the layout flow, the rehearsal's RTL and bench are patches on the final
+revision in `eco/`, applied to a copy under `build/eco1/src`, and the speed
+grade takes the final revision's RTL and bench as they are.
 
 The constraints changed after the freeze for one reason: every mode held
 `scan_en` constant, so its tree was timed in no mode. The shift mode now
@@ -149,47 +166,52 @@ and partition places are unchanged.
 ## Targets and results
 
 Sign-off figures are from the record runs of release 1.2
-(`runs/r16_spares_eco.rst`); flat timing is `scripts/flat_timing` on the same
-final netlists (`make checks`). Figures through the SRAMs rest on their
-typical-only views and are estimates. The rehearsal's figures are in the
-table above.
+(`runs/r16_spares_eco.rst`) for the base and final revisions and from those of
+`runs/r20_speed_grade.rst` for the speed grade; flat timing is
+`scripts/flat_timing` on the same final netlists (`make checks`). Figures
+through the SRAMs rest on their typical-only views and are estimates. The
+rehearsal's figures are in the table above.
 
-| target | specification | base | final |
-|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat |
-| hold, SS and FF | 8 ps uncertainty | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins |
-| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) |
-| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 |
-| latency | at most 10 cycles | 8 | 10 |
-| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% |
-| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition |
-| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks |
-| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares |
-| outline | near 2:1, channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` |
-| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares |
-| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open |
+| target | specification | base | final | speed grade |
+|---|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps |
+| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins |
+| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) |
+| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s |
+| latency | at most 10 cycles | 8 | 10 | 10 |
+| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW |
+| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition |
+| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks |
+| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed |
+| outline | near 2:1, channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` |
+| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares |
+| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open |
 
 ### Open items
 
 - The tops stop on the mutant row whenever the command's prover runs out of
   time on the short table's equivalent mutant (`tool:` row, above). The other
   four survivors of each top are argued, not proved.
-- The rehearsal's route changes wires on M1 to M6 of 562 nets for a change of
-  27, because the router's completion pass runs over the whole partition; only
-  the unused layers above M6 are frozen.
+- The rehearsal changes M5 and V4, not only the layers below: four of its nets
+  lose a short M5 hop with the loads that moved. Keeping the hops as unused
+  metal failed sign-off's `frozen` and `routing` (record r18). No change has
+  been rehearsed on the speed grade's spares.
 - The rehearsal top's `frozen` judges ports, netlist and clock tree only; the
   layout's identity rests on `check-identity-eco1`.
-- `make handoff` ships the base and final revisions; it takes no change from
-  `build/ECO`.
-- The member select's sign-off slack was not read: the sign-off reports list
-  each check's worst paths, and the figures above are the ECO stage's own.
-- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps) on
-  an update-engine path with 45.7 ps of adverse skew, not looked into.
+- `make handoff` ships the base, final and speed-grade revisions; it takes no
+  change from `build/ECO`.
+- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps):
+  the repair on global routes sized the update engine's cone toward its 10 ps
+  margin (record r19). The base and final revisions keep that setting, which
+  meets every limit; the speed grade keeps 20 ps.
+- The top's worst `axi_clk` path at the speed grade runs through a copy of the
+  reset's test bypass that the false path does not name (review V5); it is
+  timed though false, so that figure is pessimistic.
 - The bench sweeps all 65,536 hashes only for sizes 3 and 7, and sets the
   group commands' reserved bits all at once.
 - The DRC deck samples windows; the SRAMs' views are typical only, so timing
@@ -202,18 +224,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-`make` rebuilds both levels of both revisions from the RTL to GDS, with the
-top's LEF and Liberty, and `make eco` the rehearsal on the final revision.
-`make signoff` builds both revisions and the rehearsal, signs off the three
-side by side (each partition before its top), and runs the project's own
-checks (`make checks`: the floorplan check on every final DEF, scan shift
-through every chain, the four-state simulation on the RTL and the netlists,
-flat timing, the proof of the short table's equivalent mutant,
-`scripts/check_identity` between the revisions and between the final and the
-rehearsal top, and the ECO stage's refusal of a patch that the spares can't
-serve); it prints every verdict, each build as a step of its own, and fails
-at the end if any step failed. `make handoff` then writes both revisions' deliverables (see
-the integration notes).
+`make` rebuilds both levels of the three revisions from the RTL to GDS, with
+the top's LEF and Liberty, `make fast` the speed grade alone, and `make eco`
+the rehearsal on the final revision. `make signoff` builds the three
+revisions and the rehearsal, signs off the four side by side (each partition
+before its top), and runs the project's own checks (`make checks`: the
+floorplan check on every final DEF and the top's LEF, with the SLVT share and
+the M7 tracks kept free, scan shift through every chain, the four-state
+simulation on the RTL and the netlists, flat timing with the partition clock
+against the top's, the proof of the short table's equivalent mutant,
+`scripts/check_identity` between the revisions, between the final revision
+and the speed grade and between the final and the rehearsal top, and the ECO
+stage's refusal of a patch that the spares can't serve); it prints every
+verdict, each build as a step of its own, and fails at the end if any step
+failed. `make handoff` then writes the three revisions' deliverables (see the
+integration notes).
 `make model` runs the Murphi models of the update protocol (outside CI).
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -232,7 +257,7 @@ signed off.
 | `tb/` | the self-checking top-level testbench |
 | `eco/` | the final revision's RTL and bench, as patches on the base; the rehearsal's RTL and bench patches on the final revision and its netlist patch script |
 | `model/` | the reference model, its vector generator and the Murphi models |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, the speed grade's in `LEVEL/fast`, and the table of each grade's period and budgets |
 | `flow/` | the layout scripts, one per stage |
 | `tools/` | the make include, synthesis script and notes on the tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
