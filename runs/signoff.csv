@@ -84,7 +84,7 @@ lpm_top_eco1,excepted_endpoints,2357
 lpm_top_eco1,exceptions,5
 lpm_top_eco1,hold_slack_ns,0.011018
 lpm_top_eco1,period_ns,1
-lpm_top_eco1,power_mw,180.206
+lpm_top_eco1,power_mw,180.208
 lpm_top_eco1,setup_slack_ns,0.087042
 lpm_top_eco1,synth_cells,17859
 lpm_top_eco1,timed_endpoints,39105
