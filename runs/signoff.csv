@@ -99,7 +99,7 @@ lpm_top_fast,excepted_endpoints,2357
 lpm_top_fast,exceptions,5
 lpm_top_fast,hold_slack_ns,0.01289
 lpm_top_fast,period_ns,0.909
-lpm_top_fast,power_mw,17.3287
+lpm_top_fast,power_mw,197.124
 lpm_top_fast,setup_slack_ns,0.066463
 lpm_top_fast,synth_cells,17655
 lpm_top_fast,timed_endpoints,39105
