@@ -228,3 +228,14 @@ break. A figure the record does not give reads "not recorded".
      - 0 markers outside the stock classes
      - 2,976 (partition), 3,430 (top's own)
      - partition SIGNOFF PASS; top fails on the mutant row (pending) and, in that run only, levels
+   * - r21_release
+     - three revisions and the rehearsal
+     - make signoff from a clean checkout of cd289fd, then --release and make handoff
+     - as r16, r18 and r20
+     - 0
+     - as r16, r18 and r20
+     - not recorded
+     - 0 markers outside the stock classes
+     - as r16 and r20
+     - every DEF byte for byte; partitions PASS, tops OPEN on the mutant row but the grade's top, which
+       failed record on a power figure that 4c2bf77 renews; own checks 28 of 28; handoff 3 x 59 files

@@ -24,10 +24,20 @@ Release 1.3 adds the 1.1 GHz speed grade of the final revision, a drop-in
 with the final revision's RTL, outline, partition places and pins, laid out
 again at 909 ps (configurations `lpm_pipe_fast` and `lpm_top_fast`). The ECO
 stage now changes only the patch's own nets, and the rehearsal's frozen layers
-are V5 and every layer above. It is **not signed off** at the tops. The
-verdicts below come from `signoff run --record` of each configuration
-(records `runs/r16_spares_eco.rst`, `runs/r18_eco_held_nets.rst` and
-`runs/r20_speed_grade.rst`), which wrote `runs/signoff.csv`.
+are V5 and every layer above. Release 1.3 is commit 4c2bf77. It is **not
+signed off** at the tops. The verdicts below come from `signoff run --record`
+of each configuration (records `runs/r16_spares_eco.rst`,
+`runs/r18_eco_held_nets.rst` and `runs/r20_speed_grade.rst`), which wrote
+`runs/signoff.csv`. One `make signoff` on a fresh clone of cd289fd with an
+empty build folder rebuilt every routed DEF byte for byte and gave these
+verdicts, with the own checks 28 of 28, except at two tops (record
+`runs/r21_release.rst`). The base top's prover left the short table's mutant
+undecided, so it was OPEN on its `tool:` row. The speed grade's top failed
+`record` on its power, which its record run had taken before the partition
+was judged. Commit 4c2bf77 renews that one figure, and its `power`, `levels`
+and `record` then pass on the same layouts, so the grade's top is OPEN on the
+mutant row. In the `--release` runs the four partitions passed and every top
+failed on the mutant row.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -125,6 +135,7 @@ give the steps for the approved mapping.
 | 1.0 | a63d81d | `runs/r13_release.rst`, a clean run of 5327a38 | partitions PASS, tops OPEN on the `tool:` row; not reproduced by a clean `make signoff` of a63d81d, see below |
 | 1.1 | 5a2f766 | `runs/r15_release.rst`, a clean run of 5a2f766 | partitions PASS, tops OPEN on the `tool:` row; own checks 17 of 17; `--release` PASS at the partitions and FAIL at the tops on the same row; `make handoff` 59 files a revision |
 | 1.2 | cd627fb | `runs/r17_release.rst`, a clean run of cd627fb | partitions and rehearsal partition PASS; base top PASS, final and rehearsal tops OPEN on the `tool:` row; own checks 21 of 21; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files a revision |
+| 1.3 | 4c2bf77 | `runs/r21_release.rst`, a clean run of cd289fd, which differs in one recorded figure | four partitions PASS; every top OPEN on the `tool:` row (the grade's top after the renewed figure); own checks 28 of 28; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files for each of three revisions |
 
 Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
 an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
