@@ -31,6 +31,11 @@ GRADE ?=
 level_constraints = constraints/$(1)$(if $(GRADE),/$(GRADE))
 func_sdc = $(call level_constraints,$(1))/func.sdc $(if $(GRADE),constraints/$(1)/func.sdc) constraints/grades.tcl
 
+# PLAN names a floorplan of the top other than the row's. The top's stage scripts then stand in
+# flow/lpm_top_PLAN, and the partition's in flow/lpm_pipe as always.
+PLAN ?=
+level_dir = flow/$(1)$(if $(and $(PLAN),$(filter lpm_top,$(1))),_$(PLAN))
+
 FLOW_COMMON := flow/lib.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
 HOOKS := $(ROOT)/tools/hooks
@@ -39,11 +44,14 @@ PLATFORM := $(FLOW_HOME)/platforms/asap7
 # repair from the clock tree on is judged at both corners in one session
 CORNERS := slow fast
 
-# the routed partition's views, which the top reads in every stage
-VIEWS := $(PIPE)/views
+# the routed partition's views, which the top reads in every stage; PARTITION names the partition's build
+# folder, the level's own unless a derivative top takes another build's hardened partition as it stands,
+# which this make then never builds
+PARTITION ?= $(PIPE)
+VIEWS := $(PARTITION)/views
 VIEW_FILES := $(VIEWS)/lpm_pipe.lef $(VIEWS)/lpm_pipe_slow.lib $(VIEWS)/lpm_pipe_typical.lib $(VIEWS)/lpm_pipe_fast.lib
 level_views = $(if $(filter lpm_top,$(1)),$(VIEW_FILES))
-level_env = $(if $(filter lpm_top,$(1)),PARTITION_VIEWS=$(OUT)/lpm_pipe/views)
+level_env = $(if $(filter lpm_top,$(1)),PARTITION_VIEWS=$(abspath $(VIEWS)))
 
 # GDS merge: the DEF read with the platform's layer map and LEFs, every cell's layout from the kit;
 # the fakeram macros ship no layout and stay as their LEF pins
@@ -126,10 +134,10 @@ $(PIPE)/2_1_floorplan.inputs: FORCE $(PIPE)/1_synth.v
 	$(call inputs,$(PIPE)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_pipe/floorplan.tcl $(call func_sdc,lpm_pipe),)
 
 $(TOP)/2_1_floorplan.inputs: FORCE $(TOP)/1_synth.v $(VIEW_FILES)
-	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl flow/lpm_top/floorplan.tcl $(call func_sdc,lpm_top) $(VIEW_FILES),)
+	$(call inputs,$(TOP)/1_synth.v $(FLOW_COMMON) flow/pin_order.tcl $(call level_dir,lpm_top)/floorplan.tcl $(call func_sdc,lpm_top) $(VIEW_FILES),)
 
 $(BUILD)/%/2_1_floorplan.odb: $(BUILD)/%/2_1_floorplan.inputs
-	$(call layout,$*,flow/$*/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/floorplan.tcl,2_1_floorplan,$(call level_env,$*))
 else
 # final revision: the new netlist in the base's floorplan, with the base's taps and power grid
 FINAL_FLOORPLAN := flow/final/def_text.tcl flow/final/netlist.tcl flow/final/floorplan.tcl
@@ -152,10 +160,10 @@ $(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.inputs
 
 # placement
 $(BUILD)/%/3_place.inputs: FORCE $(BUILD)/%/2_2_scan.odb
-	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) flow/$*/place.tcl $(call func_sdc,$*) $(call level_views,$*),)
+	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) $(call level_dir,$*)/place.tcl $(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
-	$(call layout,$*,flow/$*/place.tcl,3_place,$(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/place.tcl,3_place,$(call level_env,$*))
 	cat $(BUILD)/$*/reports/3_place.slack.rpt
 
 # unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, SLVT share
@@ -165,49 +173,49 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb tools/check_flow.sh
 
 # spare cells, tied off, in clusters over the logic area
 $(BUILD)/%/3_spares.inputs: FORCE $(BUILD)/%/3_place.odb
-	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl flow/$*/spares.tcl $(call func_sdc,$*) \
+	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl $(call level_dir,$*)/spares.tcl $(call func_sdc,$*) \
 		$(call level_views,$*),)
 
 $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
-	$(call layout,$*,flow/$*/spares.tcl,3_spares,$(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/spares.tcl,3_spares,$(call level_env,$*))
 	grep -E '^spares:' $(BUILD)/$*/logs/3_spares.log
 
 # clock tree, then repair at both corners
 $(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_spares.odb
-	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl flow/$*/cts.tcl tools/hooks/clock_tree.tcl \
+	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl $(call level_dir,$*)/cts.tcl tools/hooks/clock_tree.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
-	$(call layout,$*,flow/$*/cts.tcl,4_cts,CORNERS="$(CORNERS)" $(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/cts.tcl,4_cts,CORNERS="$(CORNERS)" $(call level_env,$*))
 	cat $(BUILD)/$*/reports/4_cts.slack.rpt $(BUILD)/$*/reports/4_cts.arrivals.rpt
 
 # global route, then repair on its wires
 $(BUILD)/%/5_1_grt.inputs: FORCE $(BUILD)/%/4_cts.odb
-	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl flow/$*/global_route.tcl \
+	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl $(call level_dir,$*)/global_route.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
-	$(call layout,$*,flow/$*/global_route.tcl,5_1_grt,CORNERS="$(CORNERS)" $(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/global_route.tcl,5_1_grt,CORNERS="$(CORNERS)" $(call level_env,$*))
 	grep -E 'GRT-9038|GRT-9010|GRT-9011' $(BUILD)/$*/logs/5_1_grt.log | tail -3
 	cat $(BUILD)/$*/reports/5_1_grt.slack.rpt
 
 # detailed route, antennas, fill, the routed DEF and netlist
 $(BUILD)/%/5_2_route.inputs: FORCE $(BUILD)/%/5_1_grt.odb
-	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl flow/$*/detail_route.tcl \
+	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl $(call level_dir,$*)/detail_route.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
-	$(call layout,$*,flow/$*/detail_route.tcl,5_2_route,CORNERS="$(CORNERS)" $(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/detail_route.tcl,5_2_route,CORNERS="$(CORNERS)" $(call level_env,$*))
 	grep -E '^route:' $(BUILD)/$*/logs/5_2_route.log
 	cat $(BUILD)/$*/reports/5_2_route.slack.rpt
 
 # ECO on the routed database: the last hold and setup misses, repaired and routed incrementally
 $(BUILD)/%/6_final.inputs: FORCE $(BUILD)/%/5_2_route.odb
-	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl flow/$*/eco.tcl \
+	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl $(call level_dir,$*)/eco.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
-	$(call layout,$*,flow/$*/eco.tcl,6_final,CORNERS="$(CORNERS)" $(call level_env,$*))
+	$(call layout,$*,$(call level_dir,$*)/eco.tcl,6_final,CORNERS="$(CORNERS)" $(call level_env,$*))
 	grep -E '^eco:' $(BUILD)/$*/logs/6_final.log
 	cat $(BUILD)/$*/reports/6_final.slack.rpt
 
@@ -223,14 +231,15 @@ endef
 $(PIPE)/6_final.gds: $(PIPE)/6_final.odb flow/gds.py
 	$(call stream,$(PIPE),,)
 
-$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PIPE)/6_final.gds flow/gds.py
-	$(call stream,$(TOP),$(OUT)/lpm_pipe/views/lpm_pipe.lef,$(OUT)/lpm_pipe/6_final.gds)
+$(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds flow/gds.py
+	$(call stream,$(TOP),$(abspath $(VIEWS))/lpm_pipe.lef,$(abspath $(PARTITION))/6_final.gds)
 
 # The views' constraints are the functional ones without the driving cells, which name the slow library, and
 # with scan_en free, so that the views carry its setup and hold checks for the scan modes.
 VIEW_SDC_DROP := set_driving_cell|set_case_analysis 0 .get_ports scan_en.
 
 # the routed partition's abstract and timing views for the top, each corner in a session of its own
+ifeq ($(PARTITION),$(PIPE))
 $(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
 	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_pipe),$(VIEW_SDC_DROP))
 
@@ -248,6 +257,7 @@ endef
 
 $(VIEW_FILES) &: $(PIPE)/views.inputs
 	$(call views,lpm_pipe,)
+endif
 
 # the routed top's pin and outline definition and timing views for the chip, each corner in a session of its own
 TOP_VIEWS := $(TOP)/views
