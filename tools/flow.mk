@@ -35,6 +35,8 @@ func_sdc = $(call level_constraints,$(1))/func.sdc $(if $(GRADE),constraints/$(1
 # flow/lpm_top_PLAN, and the partition's in flow/lpm_pipe as always.
 PLAN ?=
 level_dir = flow/$(1)$(if $(and $(PLAN),$(filter lpm_top,$(1))),_$(PLAN))
+# a stage's scripts for its hash: the plan's own and the row's, which the plan's may read
+level_scripts = $(sort $(call level_dir,$(1))/$(2).tcl flow/$(1)/$(2).tcl)
 
 FLOW_COMMON := flow/lib.tcl $(if $(GRADE),flow/grade_$(GRADE).tcl)
 PLACE_COMMON := $(FLOW_COMMON) flow/place.tcl flow/stitch.tcl flow/check.tcl
@@ -160,7 +162,7 @@ $(BUILD)/%/2_2_scan.odb: $(BUILD)/%/2_2_scan.inputs
 
 # placement
 $(BUILD)/%/3_place.inputs: FORCE $(BUILD)/%/2_2_scan.odb
-	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) $(call level_dir,$*)/place.tcl $(call func_sdc,$*) $(call level_views,$*),)
+	$(call inputs,$(BUILD)/$*/2_2_scan.odb $(PLACE_COMMON) $(call level_scripts,$*,place) $(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/3_place.odb: $(BUILD)/%/3_place.inputs
 	$(call layout,$*,$(call level_dir,$*)/place.tcl,3_place,$(call level_env,$*))
@@ -173,7 +175,7 @@ $(BUILD)/%/3_place.checked: $(BUILD)/%/3_place.odb tools/check_flow.sh
 
 # spare cells, tied off, in clusters over the logic area
 $(BUILD)/%/3_spares.inputs: FORCE $(BUILD)/%/3_place.odb
-	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl $(call level_dir,$*)/spares.tcl $(call func_sdc,$*) \
+	$(call inputs,$(BUILD)/$*/3_place.odb $(FLOW_COMMON) flow/spares.tcl $(call level_scripts,$*,spares) $(call func_sdc,$*) \
 		$(call level_views,$*),)
 
 $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
@@ -182,7 +184,7 @@ $(BUILD)/%/3_spares.odb: $(BUILD)/%/3_spares.inputs
 
 # clock tree, then repair at both corners
 $(BUILD)/%/4_cts.inputs: FORCE $(BUILD)/%/3_spares.odb
-	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl $(call level_dir,$*)/cts.tcl tools/hooks/clock_tree.tcl \
+	$(call inputs,$(BUILD)/$*/3_spares.odb $(FLOW_COMMON) flow/cts.tcl $(call level_scripts,$*,cts) tools/hooks/clock_tree.tcl \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
@@ -191,7 +193,7 @@ $(BUILD)/%/4_cts.odb: $(BUILD)/%/4_cts.inputs
 
 # global route, then repair on its wires
 $(BUILD)/%/5_1_grt.inputs: FORCE $(BUILD)/%/4_cts.odb
-	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl $(call level_dir,$*)/global_route.tcl \
+	$(call inputs,$(BUILD)/$*/4_cts.odb $(FLOW_COMMON) flow/global_route.tcl $(call level_scripts,$*,global_route) \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
@@ -201,7 +203,7 @@ $(BUILD)/%/5_1_grt.odb: $(BUILD)/%/5_1_grt.inputs
 
 # detailed route, antennas, fill, the routed DEF and netlist
 $(BUILD)/%/5_2_route.inputs: FORCE $(BUILD)/%/5_1_grt.odb
-	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl $(call level_dir,$*)/detail_route.tcl \
+	$(call inputs,$(BUILD)/$*/5_1_grt.odb $(FLOW_COMMON) flow/detail_route.tcl $(call level_scripts,$*,detail_route) \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
@@ -211,7 +213,7 @@ $(BUILD)/%/5_2_route.odb: $(BUILD)/%/5_2_route.inputs
 
 # ECO on the routed database: the last hold and setup misses, repaired and routed incrementally
 $(BUILD)/%/6_final.inputs: FORCE $(BUILD)/%/5_2_route.odb
-	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl $(call level_dir,$*)/eco.tcl \
+	$(call inputs,$(BUILD)/$*/5_2_route.odb $(FLOW_COMMON) flow/eco.tcl $(call level_scripts,$*,eco) \
 		$(call func_sdc,$*) $(call level_views,$*),)
 
 $(BUILD)/%/6_final.odb: $(BUILD)/%/6_final.inputs
