@@ -240,11 +240,7 @@ $(TOP)/6_final.gds: $(TOP)/6_final.odb $(PARTITION)/6_final.gds flow/gds.py
 # with scan_en free, so that the views carry its setup and hold checks for the scan modes.
 VIEW_SDC_DROP := set_driving_cell|set_case_analysis 0 .get_ports scan_en.
 
-# the routed partition's abstract and timing views for the top, each corner in a session of its own
-ifeq ($(PARTITION),$(PIPE))
-$(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
-	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_pipe),$(VIEW_SDC_DROP))
-
+# a routed level's abstract and timing views for the level above, each corner in a session of its own
 # $(call views,LEVEL,VARIABLES)
 define views
 	mkdir -p $(BUILD)/$(1)/views
@@ -256,6 +252,11 @@ define views
 			VIEW_SDC=$(OUT)/$(1)/views/func_view.sdc $(2)); \
 	done
 endef
+
+# the routed partition's, which the top reads
+ifeq ($(PARTITION),$(PIPE))
+$(PIPE)/views.inputs: FORCE $(PIPE)/6_final.odb
+	$(call inputs,$(PIPE)/6_final.odb $(FLOW_COMMON) flow/abstract.tcl $(call func_sdc,lpm_pipe),$(VIEW_SDC_DROP))
 
 $(VIEW_FILES) &: $(PIPE)/views.inputs
 	$(call views,lpm_pipe,)
