@@ -6,12 +6,12 @@
 include tools/flow.mk
 
 .PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top signoff-pipe-final signoff-top-final
-all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast
+all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast derivative
 
 # the README's pictures of the final levels, coarser than the build's, the final partition's spares, the
 # rehearsal's changed nets and the speed grade's levels; generated, committed with this rule
 .PHONY: doc-pictures
-doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast
+doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast derivative
 	PICTURE_DEF=$(PIPE)/6_final.def PICTURE_PNG=doc/lpm_pipe.png PICTURE_RESOLUTION=0.12 \
 		$(DRAW) flow/picture.tcl > $(PIPE)/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/lpm_top.png PICTURE_RESOLUTION=0.3 \
@@ -26,8 +26,10 @@ doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast
 		$(DRAW) flow/picture.tcl > $(FAST)/lpm_pipe/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(FAST)/lpm_top/6_final.def PICTURE_PNG=doc/lpm_top_fast.png PICTURE_RESOLUTION=0.3 \
 		PARTITION_VIEWS=$(OUT)/fast/lpm_pipe/views $(DRAW) flow/picture.tcl > $(FAST)/lpm_top/logs/doc_picture.log 2>&1
+	PICTURE_DEF=$(DERIV)/lpm_top/6_final.def PICTURE_PNG=doc/lpm_top_2x2.png PICTURE_RESOLUTION=0.3 \
+		PARTITION_VIEWS=$(OUT)/final/lpm_pipe/views $(DRAW) flow/picture.tcl > $(DERIV)/lpm_top/logs/doc_picture.log 2>&1
 	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_$(ECO).png \
-		&& test -s doc/lpm_pipe_fast.png && test -s doc/lpm_top_fast.png
+		&& test -s doc/lpm_pipe_fast.png && test -s doc/lpm_top_fast.png && test -s doc/lpm_top_2x2.png
 
 # final revision: the patches in eco/ applied to a copy of the RTL and bench, laid out from the base's floorplan
 FINAL := $(BUILD)/final
@@ -67,6 +69,16 @@ fast-pipe: final-pipe
 fast-top: fast-pipe final-top
 	$(FAST_MAKE) top-gds
 
+# two-row derivative of the final revision: the final revision's top RTL in a floorplan of its own, the
+# partitions in two rows of two (flow/lpm_top_2x2), with the final revision's hardened partition as it stands;
+# this builds only the top
+DERIV := $(BUILD)/2x2
+DERIV_MAKE = $(MAKE) --no-print-directory BUILD=$(DERIV) RTL_DIR=$(FINAL_SRC)/rtl PLAN=2x2 PARTITION=$(FINAL)/lpm_pipe
+.PHONY: derivative
+
+derivative: final-pipe
+	$(DERIV_MAKE) top-gds
+
 # a functional ECO (ECO, the member-select rehearsal eco1 unless set): the patches in eco/ applied to a copy of
 # the final revision's RTL and bench
 ECO_BUILD := $(BUILD)/$(ECO)
@@ -92,46 +104,52 @@ eco: final-top eco-synth
 eco-synth: eco-src
 	$(ECO_MAKE) $(ECO_BUILD)/lpm_pipe/1_synth.v
 
-# hand-off of both revisions: the top's GDS, both levels' netlists, SPEF, constraints by mode, sign-off
-# timing reports, the scan-enable tree's timing in shift mode at SS and FF, and the top's LEF and Liberty for
-# the chip; `make signoff` must have run first
+# hand-off of the three revisions and the derivative: the top's GDS, both levels' netlists, SPEF, constraints
+# by mode, sign-off timing reports, the scan-enable tree's timing in shift mode at SS and FF, and the top's
+# LEF and Liberty for the chip; `make signoff` must have run first
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-.PHONY: handoff handoff-base handoff-final handoff-fast
+.PHONY: handoff handoff-base handoff-final handoff-fast handoff-2x2
 
-handoff: handoff-base handoff-final handoff-fast
+handoff: handoff-base handoff-final handoff-fast handoff-2x2
 
 handoff-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
-	$(call handoff,base,$(BUILD),)
+	$(call handoff,base,$(BUILD)/lpm_top,lpm_top,$(BUILD)/lpm_pipe,lpm_pipe,)
 
 handoff-final: final-top
 	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
-	$(call handoff,final,$(FINAL),_final)
+	$(call handoff,final,$(FINAL)/lpm_top,lpm_top_final,$(FINAL)/lpm_pipe,lpm_pipe_final,)
 
 handoff-fast: fast-top
 	$(FAST_MAKE) $(FAST)/lpm_top/views/lpm_top.lef
-	$(call handoff,fast,$(FAST),_fast,/fast)
+	$(call handoff,fast,$(FAST)/lpm_top,lpm_top_fast,$(FAST)/lpm_pipe,lpm_pipe_fast,/fast)
 
-# $(call handoff,REVISION,LEVELS' BUILD,SIGN-OFF SUFFIX,GRADE'S CONSTRAINTS FOLDER)
+# the derivative ships the final revision's partition views with its own top
+handoff-2x2: derivative
+	$(DERIV_MAKE) $(DERIV)/lpm_top/views/lpm_top.lef
+	$(call handoff,2x2,$(DERIV)/lpm_top,lpm_top_2x2,$(FINAL)/lpm_pipe,lpm_pipe_final,)
+
+# $(call handoff,NAME,TOP'S FOLDER,TOP'S SIGN-OFF,PARTITION'S FOLDER,PARTITION'S SIGN-OFF,GRADE'S CONSTRAINTS FOLDER)
 define handoff
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(addprefix $(HANDOFF)/$(1)/,gds netlist spef views constraints timing)
-	cp $(2)/lpm_top/6_final.gds $(HANDOFF)/$(1)/gds/lpm_top.gds
+	cp $(2)/6_final.gds $(HANDOFF)/$(1)/gds/lpm_top.gds
 	for level in lpm_pipe lpm_top; do \
-		cp $(2)/$$level/6_final.v $(HANDOFF)/$(1)/netlist/$$level.v || exit 1; \
-		cp $(2)/$$level/6_final.spef $(HANDOFF)/$(1)/spef/$$level.spef || exit 1; \
-		cp $(2)/$$level/views/$$level.lef $(2)/$$level/views/$${level}_*.lib $(HANDOFF)/$(1)/views/ || exit 1; \
-		views=; test $$level = lpm_top && views=PARTITION_VIEWS=$(abspath $(2))/lpm_pipe/views; \
+		case $$level in lpm_pipe) folder=$(abspath $(4)); signoff=$(5);; lpm_top) folder=$(abspath $(2)); signoff=$(3);; esac; \
+		cp $$folder/6_final.v $(HANDOFF)/$(1)/netlist/$$level.v || exit 1; \
+		cp $$folder/6_final.spef $(HANDOFF)/$(1)/spef/$$level.spef || exit 1; \
+		cp $$folder/views/$$level.lef $$folder/views/$${level}_*.lib $(HANDOFF)/$(1)/views/ || exit 1; \
+		views=; test $$level = lpm_top && views=PARTITION_VIEWS=$(abspath $(4))/views; \
 		for mode in $(HANDOFF_MODES); do \
-			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
-				CONSTRAINTS=$(ROOT)/constraints/$$level$(4) MODE=$$mode $$views \
+			(cd $$folder && env FLOW_DIR=$(ROOT)/flow RESULTS=$$folder \
+				CONSTRAINTS=$(ROOT)/constraints/$$level$(6) MODE=$$mode $$views \
 				HANDOFF_SDC=$(abspath $(HANDOFF))/$(1)/constraints/$${level}_$$mode.sdc \
-				$(LAYOUT) $(ROOT)/flow/handoff.tcl > logs/handoff_$$mode.log 2>&1) \
-				|| { tail -20 $(2)/$$level/logs/handoff_$$mode.log; exit 1; }; \
+				$(LAYOUT) $(ROOT)/flow/handoff.tcl > $(abspath $(HANDOFF))/$(1)/handoff_$${level}_$$mode.log 2>&1) \
+				|| { tail -20 $(HANDOFF)/$(1)/handoff_$${level}_$$mode.log; exit 1; }; \
 			for corner in $(HANDOFF_CORNERS); do \
 				for check in setup hold; do \
-					report=$(BUILD)/signoff/$${level}$(3)/timing/$$mode/$$corner/$$check.rpt; \
+					report=$(BUILD)/signoff/$$signoff/timing/$$mode/$$corner/$$check.rpt; \
 					test -s $$report || { echo "handoff: no sign-off report $$report"; exit 1; }; \
 					cp $$report $(HANDOFF)/$(1)/timing/$${level}_$${mode}_$${corner}_$$check.rpt; \
 				done; \
@@ -139,21 +157,22 @@ define handoff
 		done; \
 		for corner in slow fast; do \
 			kit=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
-			(cd $(2)/$$level && env FLOW_DIR=$(ROOT)/flow RESULTS=$(abspath $(2))/$$level \
-				CONSTRAINTS=$(ROOT)/constraints/$$level$(4) CORNER=$$corner $$views \
+			(cd $$folder && env FLOW_DIR=$(ROOT)/flow RESULTS=$$folder \
+				CONSTRAINTS=$(ROOT)/constraints/$$level$(6) CORNER=$$corner $$views \
 				SCAN_ENABLE_REPORT=$(abspath $(HANDOFF))/$(1)/timing/$${level}_shift_$${kit}_scan_enable.rpt \
-				$(LAYOUT) $(ROOT)/flow/scan_enable.tcl > logs/scan_enable_$$corner.log 2>&1) \
-				|| { tail -20 $(2)/$$level/logs/scan_enable_$$corner.log; exit 1; }; \
+				$(LAYOUT) $(ROOT)/flow/scan_enable.tcl > $(abspath $(HANDOFF))/$(1)/scan_enable_$${level}_$$corner.log 2>&1) \
+				|| { tail -20 $(HANDOFF)/$(1)/scan_enable_$${level}_$$corner.log; exit 1; }; \
 		done; \
 	done
+	mkdir -p $(HANDOFF)/logs/$(1) && mv $(HANDOFF)/$(1)/*.log $(HANDOFF)/logs/$(1)/
 	cd $(HANDOFF)/$(1) && find . -type f ! -name MANIFEST.sha256 | sort | xargs sha256sum > MANIFEST.sha256
-	echo "handoff: $(1) revision in $(HANDOFF)/$(1), $$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files"
+	echo "handoff: $(1) in $(HANDOFF)/$(1), $$(wc -l < $(HANDOFF)/$(1)/MANIFEST.sha256) files"
 endef
 
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
 SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final signoff-run-pipe-$(ECO) \
-	signoff-run-top-$(ECO) signoff-run-pipe-fast signoff-run-top-fast
+	signoff-run-top-$(ECO) signoff-run-pipe-fast signoff-run-top-fast signoff-run-top-2x2
 .PHONY: $(SIGNOFF_RUNS)
 
 signoff-pipe-quick: $(PIPE)/6_final.gds
@@ -190,22 +209,48 @@ signoff-run-pipe-fast:
 signoff-run-top-fast:
 	signoff run signoff/lpm_top_fast.toml -j $(SIGNOFF_JOBS)
 
+signoff-run-top-2x2:
+	signoff run signoff/lpm_top_2x2.toml -j $(SIGNOFF_JOBS)
+
 signoff-run-pipe-$(ECO):
 	signoff run signoff/lpm_pipe_$(ECO).toml -j $(SIGNOFF_JOBS)
 
 signoff-run-top-$(ECO):
 	signoff run signoff/lpm_top_$(ECO).toml -j $(SIGNOFF_JOBS)
 
-# Both revisions and the rehearsal are built first, one after the other, and each build is a step of its own
-# in the summary. The three are then signed off side by side, partition before top, and the own checks run
-# last. The chains can't collide: their steps are the signoff-run targets, which have no prerequisites,
-# so no make in them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step
-# runs even after a failure, each verdict is printed with the command's last line, and the run fails at the
-# end if any step failed.
-BUILD_STEPS := build-base build-final build-$(ECO) build-fast
+# Recorded figures (runs/signoff.csv). A top's run takes power and levels from its partition's own run, so
+# each chain records its partition first and records its tops only after that run has said SIGNOFF PASS; a
+# chain stops there otherwise. RECORD picks chains, all of them by default.
+RECORD_CHAINS := lpm_pipe:lpm_top lpm_pipe_final:lpm_top_final:lpm_top_2x2 lpm_pipe_$(ECO):lpm_top_$(ECO) \
+	lpm_pipe_fast:lpm_top_fast
+RECORD ?= $(RECORD_CHAINS)
+.PHONY: record
+
+record:
+	@for chain in $(RECORD); do \
+		partition=$${chain%%:*}; \
+		signoff run signoff/$$partition.toml --record -j $(SIGNOFF_JOBS) | tail -1; \
+		verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1])).get("verdict", ""))' \
+			$(BUILD)/signoff/$$partition/report.json 2>/dev/null); \
+		case "$$verdict" in *PASS*) ;; *) echo "record: $$partition says '$$verdict', so its tops are not recorded"; exit 1;; esac; \
+		for top in $$(echo $${chain#*:} | tr : ' '); do \
+			signoff run signoff/$$top.toml --record -j $(SIGNOFF_JOBS) | tail -1; \
+		done; \
+	done
+
+# The revisions, the rehearsal, the speed grade and the derivative are built first, one after the other, and
+# each build is a step of its own in the summary. They are then signed off side by side, partition before
+# top (the derivative after the final revision, whose partition it takes), and the own checks run last. The
+# chains can't collide: their steps are the signoff-run targets, which have no prerequisites, so no make in
+# them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step runs even
+# after a failure, each verdict is printed with the command's last line, and the run fails at the end if any
+# step failed.
+BUILD_STEPS := build-base build-final build-$(ECO) build-fast build-2x2
 SIGNOFF_CHAINS := signoff-run-pipe,signoff-run-top signoff-run-pipe-final,signoff-run-top-final \
-	signoff-run-pipe-$(ECO),signoff-run-top-$(ECO) signoff-run-pipe-fast,signoff-run-top-fast
+	wait-pipe-final,signoff-run-top-2x2 signoff-run-pipe-$(ECO),signoff-run-top-$(ECO) \
+	signoff-run-pipe-fast,signoff-run-top-fast
 VERDICTS := $(BUILD)/verdicts
+comma := ,
 .PHONY: $(BUILD_STEPS)
 
 build-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
@@ -215,6 +260,13 @@ build-final: final
 build-$(ECO): eco
 
 build-fast: fast
+
+build-2x2: derivative
+
+# The derivative's top waits in a chain of its own until the final partition's run has ended.
+.PHONY: wait-pipe-final
+wait-pipe-final:
+	@until test -s $(VERDICTS)/signoff-run-pipe-final; do sleep 10; done
 
 signoff:
 	@rm -rf $(VERDICTS); mkdir -p $(VERDICTS)
@@ -230,7 +282,7 @@ signoff:
 	done; wait
 	@if $(MAKE) --no-print-directory checks > $(VERDICTS)/checks.log 2>&1; then echo pass > $(VERDICTS)/checks; \
 	else echo FAIL > $(VERDICTS)/checks; fi
-	@failed=0; for step in $(BUILD_STEPS) $$(echo $(SIGNOFF_CHAINS) | tr , ' ') checks; do \
+	@failed=0; for step in $(BUILD_STEPS) $(filter-out wait-%,$(subst $(comma), ,$(SIGNOFF_CHAINS))) checks; do \
 		verdict=$$(cat $(VERDICTS)/$$step 2>/dev/null || echo FAIL); \
 		test "$$verdict" = pass || failed=$$((failed + 1)); \
 		summary=$$(grep -E '^SIGNOFF|^checks:' $(VERDICTS)/$$step.log | tail -1); \
@@ -250,7 +302,8 @@ REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe chec
 GRADE_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-netlist \
 	check-flat-timing
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-identity-$(ECO) \
-	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal $(addsuffix -fast,$(GRADE_CHECKS)) check-identity-fast
+	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal $(addsuffix -fast,$(GRADE_CHECKS)) check-identity-fast \
+	check-floorplan-top-2x2 check-scan-top-2x2 check-four-state-netlist-2x2 check-flat-timing-2x2 check-views-2x2
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -305,6 +358,64 @@ endef
 $(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base,,$(MAKE) --no-print-directory))
 $(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final,,$(FINAL_MAKE)))
 $(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast,$(FAST_MAKE)))
+
+# two-row derivative: its own top with the final revision's partition as it stands
+check-floorplan-top-2x2: derivative
+	$(DERIV_MAKE) $(DERIV)/lpm_top/views/lpm_top.lef
+	scripts/check_floorplan --level lpm_top --plan 2x2 --def $(DERIV)/lpm_top/6_final.def \
+		--chains $(DERIV)/lpm_top/scan_chains.txt --partition-chains $(FINAL)/lpm_pipe/scan_chains.txt \
+		--lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --pending signoff/pending --limits signoff/lpm_top_2x2.limits.toml \
+		--abstract $(DERIV)/lpm_top/views/lpm_top.lef
+
+check-scan-top-2x2: derivative
+	scripts/scan_shift --top lpm_top --netlist $(DERIV)/lpm_top/6_final.v --netlist $(FINAL)/lpm_pipe/6_final.v \
+		--simulator "$(SIMULATE)" --build $(CHECKS)/scan_top_2x2
+
+check-four-state-netlist-2x2: derivative
+	scripts/four_state --design designs/lpm_top_2x2.json --netlist $(DERIV)/lpm_top/6_final.v \
+		--netlist $(FINAL)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_netlist_2x2
+
+# Flat timing reads netlists and parasitics only. The partition's parasitics hold for either orientation, and
+# the top's own hold its wires to the mirrored pins.
+check-flat-timing-2x2: derivative
+	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(DERIV)/lpm_top/6_final.v --partition-netlist $(FINAL)/lpm_pipe/6_final.v \
+		--top-spef $(DERIV)/lpm_top/6_final.spef --partition-spef $(FINAL)/lpm_pipe/6_final.spef \
+		--build $(CHECKS)/flat_timing_2x2 --constraints constraints/lpm_top
+
+# The derivative's sign-off configuration must name the final configuration's partition views, and every
+# partition view that its stages read (as their logs name it) must equal the final one byte for byte. The GDS
+# merge names no input in its log, so the partition GDS is the one that DERIV_MAKE gives it.
+check-views-2x2: derivative
+	$(call compare_views,$(DERIV)/lpm_top/logs,signoff/lpm_top_2x2.toml,signoff/lpm_top_final.toml,$(FINAL)/lpm_pipe/6_final.gds,$(CHECKS)/views_2x2)
+
+# $(call partition_views,CONFIGURATION): the lpm_pipe macro's views in a sign-off configuration, a role and a
+# path on each line
+partition_views = python3 -c 'import sys, tomllib; \
+	found = [macro for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", []) if macro.get("name") == "lpm_pipe"]; \
+	len(found) == 1 or sys.exit(f"{sys.argv[1]}: {len(found)} lpm_pipe macros"); \
+	views = dict(lef=found[0]["lef"], gds=found[0]["gds"], **{f"lib_{corner}": path for corner, path in found[0]["lib"].items()}); \
+	print("\n".join(f"{role} {path}" for role, path in sorted(views.items())))' $(1)
+
+# $(call compare_views,LOGS,CONFIGURATION,FINAL CONFIGURATION,PARTITION GDS,WORK FOLDER)
+define compare_views
+	rm -rf $(5) && mkdir -p $(5)
+	$(call partition_views,$(3)) > $(5)/final.txt
+	$(call partition_views,$(2)) > $(5)/derivative.txt
+	diff $(5)/final.txt $(5)/derivative.txt
+	grep -ohE '[^ ]+/lpm_pipe(_[a-z]+)?\.(lef|lib)' $(1)/*.log | sort -u > $(5)/read.txt
+	grep -q '/lpm_pipe\.lef$$' $(5)/read.txt || { echo "views: no partition LEF named in $(1)"; exit 1; }
+	echo $(4) >> $(5)/read.txt
+	while read -r path; do \
+		file=$$(basename $$path); \
+		case $$file in lpm_pipe.lef) role=lef;; lpm_pipe_*.lib) role=lib_$${file#lpm_pipe_}; role=$${role%.lib};; \
+			*.gds) role=gds;; *) role=;; esac; \
+		view=$$(awk -v role="$$role" '$$1 == role {print $$2}' $(5)/final.txt); \
+		test -n "$$view" || { echo "views: $$path has no counterpart in $(3)"; exit 1; }; \
+		cmp $$path $$view || exit 1; \
+		sha256sum $$path; \
+	done < $(5)/read.txt
+	echo "views: $$(wc -l < $(5)/read.txt) partition files read by the derivative equal those of $(3)"
+endef
 
 check-identity: $(TOP)/6_final.gds $(TOP_VIEW_FILES) final-top
 	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef

@@ -4,7 +4,7 @@ SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
 CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final \
 	ci-function-pipe-$(ECO) ci-function-top-$(ECO) ci-design-fast ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top \
-	ci-early-pipe-fast ci-early-top-fast
+	ci-early-pipe-fast ci-early-top-fast ci-design-2x2 ci-early-top-2x2
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -52,6 +52,15 @@ ci-function-top-$(ECO): eco-src
 ci-design-fast: final-src
 	$(SIGNOFF) run signoff/lpm_pipe_fast.toml --only lock,design --out $(CI_OUT)/ci_pipe_fast_design
 	$(SIGNOFF) run signoff/lpm_top_fast.toml --only lock,design --out $(CI_OUT)/ci_top_fast_design
+
+# The derivative has the final revision's RTL, bench and partition, so its own are the lock, the design
+# description and the early checks of its top.
+ci-design-2x2: final-src
+	$(SIGNOFF) run signoff/lpm_top_2x2.toml --only lock,design --out $(CI_OUT)/ci_top_2x2_design
+
+ci-early-top-2x2: final-src
+	$(DERIV_MAKE) $(DERIV)/lpm_top/1_synth.v
+	$(SIGNOFF) run signoff/lpm_top_2x2.toml --early $(DERIV)/lpm_top/1_synth.v --out $(CI_OUT)/ci_top_2x2_early
 
 # floorplan and scan targets of the placed partition with its spares
 ci-floorplan: ci-flow
