@@ -325,3 +325,91 @@ layout and sign-off reports of those layouts.
      - low
      - Corrected in the table.
      - specification, Speed grade
+
+The two-row derivative's plan (specification, Two-row derivative) was read
+against the requirements by a reader who had no part in it. The reading came
+after the channel's trial layouts and worked its cases through the routed
+layout at 18.9 um, which was then signed off unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The channel between the rows is 18.90 um against the 12 um limit, and
+       the plan's cause, the 714 nets across the middle, did not explain the
+       copy probe: with only 357 nets across the middle it still overflowed,
+       worst at the channel's mouth, where 856 nets crossed the column's edge.
+       No trial had aimed at the mouth.
+     - high
+     - Every trial is now counted at both cuts. A layout with the
+       flip-flops fixed in front of the pins brought the mouth down to 468
+       nets (the routed 18.9 um layout has 485) and overflowed by 77,900
+       tracks; the copy probe with fixed flip-flops (504 and 400 nets) by
+       68,216. The channel's rows cannot hold the bus cells with their wiring
+       at 12 um. The miss stands as an open item with these figures.
+     - ``check-floorplan-top-2x2`` (``channels`` fails, pending row);
+       ``runs/r22_two_row.rst``
+   * - W2
+     - The plan said the stages stand in front of their pipes' pins and that
+       the top's slack at the partition pins shows the budgets hold. In the
+       layout stage 1 stands west of the middle (median x 69.6 um against
+       pipe 1's pins at 127 to 162 um), pipe 1's ``upd_bm_data[43]`` arrives
+       358.8 ps after the mean against a 200 ps budget, and its read-back takes
+       602 ps against 250 ps. The row top also exceeds both (312 to 376 ps and
+       479 to 579 ps).
+     - medium
+     - The specification gives the measured shares and says that the top is
+       closed on the partition's timing views and flat timing, not on these
+       two budgets, in both floorplans. Listed as an open item.
+     - sign-off ``slack`` at the top; ``check-flat-timing-2x2``
+   * - W3
+     - The trials' record did not exist, a figure matched no router pass, and
+       two trials change the top's RTL, which the derivative allows only with
+       a path report.
+     - medium
+     - ``runs/r22_two_row.rst`` gives each layout's settings and the router's
+       last overflow line. The two RTL trials are named probes, not
+       candidates, and no RTL change is made.
+     - run record and table
+   * - W4
+     - The plan gave no IR figure for the narrower column's straps (six pairs
+       against nine in the row).
+     - low
+     - The specification and README give the sign-off figure; the integration
+       notes ask the chip to feed the M7 straps along their length.
+     - sign-off ``ir`` on ``lpm_top_2x2``
+   * - W5
+     - The 20 um spare grid gives the channel no small cluster (its squares
+       hold less than half rows), so 1,180 bus cells lie more than 14 um from
+       a spare, up to 139 um. The row's south strip has the same gap.
+     - low
+     - Listed as an open item of both floorplans; no change.
+     - none
+   * - W6
+     - The plan said 14 strap pairs cross every partition; over pipes 0 and 2
+       it is 13.
+     - low
+     - Corrected.
+     - sign-off ``grid`` and ``lvs``
+   * - W7
+     - The derivative's configuration named an RTL change that is not there,
+       its clock-tree script said ``clk`` enters the south edge, and its stage
+       scripts were copies of the row's, so a fix to one would not reach the
+       other.
+     - low
+     - Both texts corrected; the derivative's stage scripts other than the
+       floorplan and placement read the row's.
+     - the stage scripts
+   * - W8
+     - The integration notes lacked the ``axi_clk`` pin's distance from
+       ``clk`` (26.35 um), the reserved M7 strips' alignment, the strap feed
+       and the turned shape.
+     - low
+     - Added.
+     - ``make handoff``

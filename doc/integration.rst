@@ -147,10 +147,11 @@ place.
 Deliverables
 ------------
 
-``make handoff`` writes three revisions, the base under ``build/handoff/base``,
-the final revision (ECMP) under ``build/handoff/final`` and its 1.1 GHz speed
-grade under ``build/handoff/fast``, after ``make signoff`` has signed them off.
-Each folder holds a manifest of checksums.
+``make handoff`` writes four view sets, the base under ``build/handoff/base``,
+the final revision (ECMP) under ``build/handoff/final``, its 1.1 GHz speed
+grade under ``build/handoff/fast`` and its two-row derivative under
+``build/handoff/2x2``, after ``make signoff`` has signed them off. Each folder
+holds a manifest of checksums.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +199,37 @@ flip-flops a chain holds and their order are the grade's own, and test patterns
 come from the grade's netlists.
 Static IR drop was judged with the SRAMs at 2.2 and 1.1 mW, scaled with the
 clock.
+
+Two-row derivative
+------------------
+
+The two-row derivative is for a chip whose clusters sit north and south of the
+engine. It has the final revision's RTL, timing and partition, with the four
+partitions in two rows of two, and its own outline of 202.93 x 378.00 um
+(specification, Two-row derivative). Clusters 0 and 1 connect on the north
+edge above pipes 0 and 1, clusters 2 and 3 on the south edge below pipes 2 and
+3, each in the order of the row's pins, and the AXI4-Lite, reset, test and scan
+pins stay on the west edge. ``clk`` moves to the west edge, at the middle of
+the bus channel between the rows, 189.0 um from the south-west corner, and
+``axi_clk`` enters 26.4 um above it. The chip's tree must still hold the two
+clocks' common edges within 20 ps at these pins. The block is the row's near
+2:1 rectangle turned on its side (1:1.86). The chip takes its pins and outline
+from ``build/handoff/2x2/views/lpm_top.lef`` and times it with that folder's
+views, netlists, parasitics and constraints, which are the final revision's
+except at the top.
+
+The reserved M7 strips start at the block's west edge and repeat every 5.76 um,
+1.92 um wide, so the last of the 36 is cut to 1.33 um by the east edge. The
+block's M7 straps run the full height between them, and the static IR figure
+assumes that the chip feeds every strap along its length, as for the row. The
+narrower column has six strap pairs against nine in the row, and the worst
+drop is at the command buffer in the column's north end.
+
+The south partitions are the final partition mirrored about its horizontal
+axis. Its abstract has no SYMMETRY statement, so a chip flow that places the
+partitions itself must allow MX for ``lpm_pipe``. The top's GDS already holds
+them in place, so a chip that takes ``lpm_top`` as a block needs nothing more.
+
+The channel between the rows is 18.9 um, wider than the 12 um the
+specification asks for (an open item), and the die still meets its 76,750 um2.
+

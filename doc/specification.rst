@@ -1034,3 +1034,311 @@ whose budget counts from that mean, so an RVT gate's setup missed there by
 on global routes keeps 20 ps of setup margin at this grade, as the clock-tree
 stage does, and the routed round mends hold to 8 ps. The SLVT share of each
 level is held to 32% by the floorplan check.
+
+Two-row derivative
+------------------
+
+A second chip places the engine between its packet-processing clusters, with
+clusters 0 and 1 to the north and clusters 2 and 3 to the south. Its
+derivative takes the final revision's hardened partition as it was signed off,
+with no new partition layout, and gives the top a floorplan of its own with
+the four partitions in two rows of two. The top's RTL, constraints and bench
+are the final revision's. ``make derivative`` builds only the top, in
+``build/2x2``, and its sign-off configuration is ``lpm_top_2x2``, whose
+``lpm_pipe`` macro is read from the final revision's partition views, so the
+``levels`` check ties it to the ``lpm_pipe_final`` run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - final revision
+     - two-row derivative
+   * - partitions
+     - four in a row, R0
+     - pipes 0 and 1 west and east in the north row, R0; pipes 2 and 3 west and
+       east in the south row, mirrored about the horizontal axis (MX)
+   * - partition views
+     - ``lpm_pipe_final``
+     - the same GDS, LEF and Liberty files, byte for byte
+   * - cluster ports
+     - north edge above each pipe
+     - ``c0_*`` and ``c1_*`` on the north edge above pipes 0 and 1, ``c2_*``
+       and ``c3_*`` on the south edge below pipes 2 and 3
+   * - AXI4-Lite, resets, test and scan
+     - west edge
+     - west edge
+   * - ``clk``
+     - middle of the south edge
+     - west edge, at the height of the bus channel
+   * - update bus and read-back
+     - south strip, 20 um
+     - the channel between the rows, 18.9 um
+   * - outline
+     - 383.08 x 200.34 um, 76,746 um2
+     - 202.93 x 378.00 um, 76,708 um2 (limit 76,750 um2)
+
+Everything else is as in the final revision: 1.0 GHz at SS, the uncertainties
+and OCV, the cluster, AXI4-Lite and scan budgets at the top, the IR limit of
+1.0% at the top, SLVT at most 32% of cells, the 10-cycle latency, at least 3.99
+lookups per cycle, a third of the M7 tracks over the outline kept free for the
+fabric, the partition clock within 30 ps of the top's, and spares at the top.
+
+Outline and places
+~~~~~~~~~~~~~~~~~~
+
+.. code-block:: text
+
+     north edge:              c0_* pins                 c1_* pins
+    +------+----------------------------------------------------------+
+    | top  | port buffers                                             |
+    |column+---------------------------+--+---------------------------+
+    |      | u_pipe0, R0               |  | u_pipe1, R0               |
+    | AXI, |                           |  |                           |
+    | cmd  |       update, read-back, clock, reset, scan pins         |
+    | buf, +---------------------------+--+---------------------------+
+    |shad- | bus channel: stages, merges, clock trunk, reset, scan    |
+    | ows, +---------------------------+--+---------------------------+
+    |engine|       update, read-back, clock, reset, scan pins         |
+    |      | u_pipe2, MX               |  | u_pipe3, MX               |
+    |      |                           |  |                           |
+    |      +---------------------------+--+---------------------------+
+    |      | port buffers                                             |
+    +------+----------------------------------------------------------+
+     west edge: s_axi_*, axi_clk, axi_rst_n (north half), clk (channel),
+     rst_n, test_mode, scan_* (south half)      south edge: c2_*, c3_*
+
+The top column along the west edge is 32.9 um wide and holds the AXI4-Lite
+slave, the command buffer and the level-24 shadow at its north end, the
+level-32 shadow at its south end and the engine between them, next to the
+channel's mouth. East of it the partitions stand in two rows with 12.0 um
+between the two partitions of a row and 18.9 um between the rows. The two port
+strips of 4.05 um above the north row and below the south row hold the cluster
+ports' buffers. The channel between the partitions of a row has no rows of its
+own and stays free for routing.
+
+Pins for the chip
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge and place
+     - layer
+   * - ``c0_*``, ``c1_*``
+     - north edge, each pin at the x of its partition pin; ``c*_req_addr[63:32]``,
+       which no partition reads, in the free slots between the partition's
+       ``req_addr[31]`` and ``req_addr[32]``
+     - M5
+   * - ``c2_*``, ``c3_*``
+     - south edge, in the same way below pipes 2 and 3
+     - M5
+   * - ``s_axi_*``, ``axi_clk``, ``axi_rst_n``
+     - west edge, north half, from 10 um below the north-west corner to 12 um
+       above the channel
+     - M4
+   * - ``clk``
+     - west edge, at the middle of the channel
+     - M4
+   * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - west edge, south half, from 12 um below the channel
+     - M4
+
+A cluster's pins keep the order of its partition's pins, west to east, at both
+edges, so the chip's cluster connections are the same as in the row with the
+south clusters turned about the horizontal axis.
+
+The mirrored partition
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition's abstract has no SYMMETRY statement, so a placer that honours
+the statement places it in R0 only. The derivative must keep the views byte for
+byte, so the abstract cannot gain SYMMETRY X. The top's floorplan places the
+south row in MX by hand and fixes it (FIRM), which the layout tools and the
+sign-off command accept. A chip flow that places ``lpm_pipe`` again must allow
+MX for it. Nothing inside the partition depends on its orientation. It shares
+no row, well or rail with the top, since the top's rows stop 1.08 um short of
+every partition edge, and its own rows alternate N and FS, so they do so after
+mirroring too.
+
+Mirroring keeps every pin's x and turns the edges over. In the south row the
+cluster pins (``req_*``, ``rsp_*``) face the south edge and the update,
+read-back, clock, reset, test and scan pins face the channel, as they do from
+the north row. The signal pins are on M5, at the partition's own M5 pitch from
+an origin on the top's M5 pitch, so they stay on the top's tracks. The 33 VDD
+and 33 VSS supply pins are M6 stripes across the partition's width, 5.4 um
+apart. After mirroring they still cross every M7 strap pair over the partition
+(13 pairs over pipes 0 and 2, 14 over pipes 1 and 3, one every 5.76 um), and
+the top joins them there with V6 arrays, as it does in R0.
+
+The bus channel
+~~~~~~~~~~~~~~~
+
+The channel carries every east-west net of the top east of the column: over a
+partition the top has only M7, which is vertical. The update bus stages feed
+the pipes in the order 0, 1, 2, 3, each a cycle after the one before, and the
+read-back merges return in the same order, which the interface fixes (pipe
+``k`` takes a slot ``k`` + 1 cycles after the engine sends it, so its ready
+drops and rises in that cycle).
+
+.. list-table:: Nets of the bus
+   :header-rows: 1
+
+   * - nets
+     - bits
+   * - a stage's slot to the next stage and to its pipe (valid, write and read
+       targets, write address, 128-bit row, bitmap write, address and 64-bit
+       row, read address, read pipe, clear)
+     - 228
+   * - a pipe's read-back to its merge, and a merge's word to the next
+     - 129
+   * - into a partition (``upd_*``) and out of it (``rbk_*``)
+     - 227 and 129
+   * - clock, reset, test mode and scan enable to the four partitions, and
+       each partition's 6 scan inputs and 6 scan outputs
+     - 4 and 48
+
+The west side of the channel holds the engine, pipe 0 and pipe 2, the east side
+pipe 1 and pipe 3. Wherever the stages stand, the slot of stage 0 or of
+stage 1 must cross to the east for pipe 1, and that of stage 1 or stage 2 must
+cross for pipe 3, and the same holds for two read-back words. At least
+2 x 228 + 2 x 129 = 714 nets therefore cross the middle of the channel, against
+about 430 past pipe 0 in the row.
+
+.. list-table:: Horizontal tracks across the channel
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - 12 um (44 rows)
+     - 18.9 um (70 rows)
+   * - M2
+     - 7 tracks a row, one under the rail
+     - 264
+     - 420
+   * - M4
+     - 48 nm
+     - 247
+     - 393
+   * - M6
+     - 64 nm, less the grid's straps
+     - about 170
+     - about 270
+   * - in all
+     -
+     - about 680
+     - about 1,080
+
+The stages and merges are 1,430 flip-flops and 8 clock gates with their merge
+gates, about 700 um2, and placement puts them in the channel and in the
+column beside its mouth. Their pins and local wires take most of M2 and part
+of M4 where they stand. Every layout with the channel at 12 um overflowed in
+global routing, and so did every width below 18.9 um (record
+``runs/r22_two_row.rst``, which gives the router's last overflow figure of
+each and the nets across the column's east edge and across the middle of the
+channel, counted on the placed layout):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - layout
+     - nets across the column edge, the middle
+     - global route, tracks over
+   * - 11.88 um
+     - stages placed freely, the shadows beside the channel's mouth, the
+       channel filled to 30% at most
+     - not counted
+     - 60,225, with most stages in the column
+   * - 11.88 um
+     - the shadows moved to the column's ends, the channel filled to 60%
+     - not counted
+     - 46,082
+   * - 11.88 um
+     - as the second, with the stages' and merges' flip-flops fixed in front of
+       the pins on the sides that let the fewest nets cross
+     - 468, 751
+     - 77,900
+   * - 13.77, 15.93, 17.82 um
+     - as the second
+     - not counted
+     - 28,882, 11,435 and 4,263
+   * - 18.90 um
+     - as the second
+     - 485, 796
+     - routes
+   * - 19.98 um
+     - as the second
+     - not counted
+     - routes
+
+Two probes with a changed bus, which the derivative's rules do not allow
+without a path report and which were not candidates, show that halving the
+crossing alone does not open 12 um either. Stages in the order 0, 2, 1, 3 left
+11,462 tracks over and fail the bench, because pipes 1 and 2 then take their
+slots a cycle late and early. A west copy of stage 1 and merge 1 and an east
+copy of stage 2 and merge 2 keep the interface's timing and pass the bench
+with 712 more flip-flops, and overflowed by 22,819 tracks placed freely (856
+and 468 nets across the two cuts) and by 68,216 with their flip-flops fixed in
+front of the pins (504 and 400). At 12 um the channel's 36 rows cannot hold the
+stages' cells and their wiring together with some 400 to 800 crossing nets.
+
+The derivative therefore has an 18.9 um channel between the rows, which misses
+the 12 um limit. It stands as an open item with this figure and cause. The die
+stays within its 76,750 um2, because the column is narrower than in the row
+(32.9 um against 45 um).
+
+``clk`` enters at the west edge at the channel's height. Its trunk runs east
+along the channel, and the four partitions' clock pins, 38.94 um from each
+partition's west edge, all face the channel.
+
+Fabric tracks
+~~~~~~~~~~~~~
+
+As in the row, M7 is blocked in a strip of 1.92 um every 5.76 um over the whole
+height, 36 strips across the 202.9 um outline, and the top's M7 straps and
+wires keep off them. The top's LEF for the chip obstructs M7 only between the
+strips.
+
+Budgets of the top
+~~~~~~~~~~~~~~~~~~
+
+The top's budgets are the final revision's. The partition's own port budgets
+were derived for the row and are kept with its views. The top's share of each,
+measured on the routed layouts at SS as the arrival at the partition pin
+against the partition registers' mean clock arrival (the clock offset from
+flat timing), is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition budget
+     - row (final revision)
+     - two rows
+   * - cluster requests, 550 ps outside, of which 100 ps are the top's
+     - not measured
+     - 66 to 71 ps
+   * - update bus in, 200 ps outside
+     - 312 to 376 ps
+     - up to 359 ps at pipe 1, whose stage stands west of the middle
+   * - read-back out, 250 ps outside
+     - 479 to 579 ps
+     - up to 602 ps at pipe 1, where ``rbk_valid`` drives the 128 gates of a
+       merge across the channel
+   * - synchronized reset in, 550 ps outside
+     - not measured
+     - 288 to 366 ps
+   * - scan inputs in functional mode, 700 ps outside
+     - not measured
+     - 525 to 544 ps
+   * - partition clock against the top's mean arrival, 30 ps
+     - 21.4 ps late
+     - 14.4 ps
+
+The update and read-back budgets are exceeded at the top in both floorplans.
+Both levels still meet timing, because the partition's own paths from those
+pins are much shorter than the budgets allowed for. The top is therefore
+closed on the partition's timing views, whose arcs hold those paths, and on
+flat timing of the whole block, and not on the budgets. This holds for the
+row as well and is listed as an open item.

@@ -488,3 +488,28 @@ timing at 909 ps with the partition clock against the top's, and the identity
 check against the final revision, which compares outlines, partition places,
 every pin of both levels and both levels' LEFs.
 
+Two-row derivative
+~~~~~~~~~~~~~~~~~~
+
+The two-row derivative has the final revision's RTL, bench and partition,
+unchanged, so its function is the final revision's. Sign-off runs that bench on
+the derivative's RTL and routed top netlist with the final partition's, and its
+coverage and mutants give the final top's figures (25 of 30 mutants, the same
+five survivors). Its ``levels`` check reads the ``lpm_pipe_final`` run, since
+its partition views are that run's files. CI runs its lock, design description
+and the early checks on its synthesized top only.
+
+``make checks`` covers its layout: the floorplan check of the two-row plan
+(partitions and their orientation, both channels, die area against the locked
+goal, pins on their edges and in their partitions' order, every partition pin
+of the mirrored partitions on a top track and facing the right way, SLVT, the
+M7 strips and the top's LEF), scan shift through every chain of the derivative's
+top netlist and the final partition's, the four-state simulation on them, flat
+timing with the partition clock against the top's, and a check that every
+partition view the derivative's build read is the final revision's file byte
+for byte. The self test runs the floorplan check on a misplaced two-row DEF
+(pipe 2 in R0, 13 um channels, a south cluster pin on the north edge, ``clk``
+on the south edge, a die over the goal) and on a limits file without the area
+goal, where it must not pass. The channel between the rows misses its 12 um
+(an open item, specification, Two-row derivative).
+

@@ -239,3 +239,14 @@ break. A figure the record does not give reads "not recorded".
      - as r16 and r20
      - every DEF byte for byte; partitions PASS, tops OPEN on the mutant row but the grade's top, which
        failed record on a power figure that 4c2bf77 renews; own checks 28 of 28; handoff 3 x 59 files
+   * - r22_two_row
+     - lpm_top_2x2
+     - three layouts at the 12 um channel, two bus probes, five widths; the 18.9 um layout signed off with
+       --record
+     - not timed at 12 um (global route failed); 18.9 um: +118.1 (sign-off), +85.3 flat
+     - 0
+     - 18.9 um: +9.4 (sign-off), +11.0 flat
+     - 12 um: 46,082 to 77,900 tracks; 17.82 um: 4,263; 18.90 um: 0
+     - 0 markers outside the stock classes
+     - 3,579 (top's own, placed)
+     - SIGNOFF FAIL on the mutant row until its pending row; channel 18.9 um against 12 um, pending

@@ -74,6 +74,21 @@ lpm_top,setup_slack_ns,0.060913
 lpm_top,synth_cells,17680
 lpm_top,timed_endpoints,38871
 lpm_top,wire_length_um,267980
+lpm_top_2x2,bench_lookups_lost_per_row,4.008
+lpm_top_2x2,bench_lookups_per_cycle,4
+lpm_top_2x2,bench_max_latency_cycles,10
+lpm_top_2x2,cell_area_um2,3579.29
+lpm_top_2x2,core_area_um2,76082.1
+lpm_top_2x2,die_area_um2,76708.3
+lpm_top_2x2,excepted_endpoints,2357
+lpm_top_2x2,exceptions,5
+lpm_top_2x2,hold_slack_ns,0.009371
+lpm_top_2x2,period_ns,1
+lpm_top_2x2,power_mw,180.283
+lpm_top_2x2,setup_slack_ns,0.118053
+lpm_top_2x2,synth_cells,17859
+lpm_top_2x2,timed_endpoints,39105
+lpm_top_2x2,wire_length_um,281170
 lpm_top_eco1,bench_lookups_lost_per_row,4.008
 lpm_top_eco1,bench_lookups_per_cycle,4
 lpm_top_eco1,bench_max_latency_cycles,10

@@ -8,36 +8,32 @@ at 1.0 GHz as four hardened `lpm_pipe` partitions in a row, placed by the top
 `lpm_top`. It ships in three revisions with the same outline, partition places
 and pins: the base, the final revision, which adds ECMP (a route may name one
 of 16 next-hop groups, and the request's flow hash picks the member), and a
-1.1 GHz speed grade of the final revision.
+1.1 GHz speed grade of the final revision. A two-row derivative of the final
+revision places the same hardened partition in two rows of two under a top of
+its own outline, for a chip whose clusters sit north and south of the engine.
 
 ![lpm_top routed](doc/lpm_top.png)
 
 The top, routed: the west column with the AXI4-Lite slave, command buffer,
 shadows and update engine, the four partitions with 6 um channels, and the
 update bus in the south strip. The partition is shown in `doc/lpm_pipe.png`.
-These pictures and those of the spares, the rehearsal and the speed grade
-below are made by `make doc-pictures` from the final DEFs.
+These pictures and those of the spares, the rehearsal, the speed grade and the
+derivative below are made by `make doc-pictures` from the final DEFs.
 
 ## Status
 
-Release 1.3 adds the 1.1 GHz speed grade of the final revision, a drop-in
-with the final revision's RTL, outline, partition places and pins, laid out
-again at 909 ps (configurations `lpm_pipe_fast` and `lpm_top_fast`). The ECO
-stage now changes only the patch's own nets, and the rehearsal's frozen layers
-are V5 and every layer above. Release 1.3 is commit 4c2bf77. It is **not
-signed off** at the tops. The verdicts below come from `signoff run --record`
-of each configuration (records `runs/r16_spares_eco.rst`,
-`runs/r18_eco_held_nets.rst` and `runs/r20_speed_grade.rst`), which wrote
-`runs/signoff.csv`. One `make signoff` on a fresh clone of cd289fd with an
-empty build folder rebuilt every routed DEF byte for byte and gave these
-verdicts, with the own checks 28 of 28, except at two tops (record
-`runs/r21_release.rst`). The base top's prover left the short table's mutant
-undecided, so it was OPEN on its `tool:` row. The speed grade's top failed
-`record` on its power, which its record run had taken before the partition
-was judged. Commit 4c2bf77 renews that one figure, and its `power`, `levels`
-and `record` then pass on the same layouts, so the grade's top is OPEN on the
-mutant row. In the `--release` runs the four partitions passed and every top
-failed on the mutant row.
+Release 1.4 adds the two-row derivative of the final revision (configuration
+`lpm_top_2x2`): the final revision's RTL and its signed-off partition as it
+stands, with a top floorplan of two rows of two, the south row mirrored. It
+misses one target. The channel between the two rows is 18.9 um against the
+12 um asked for, because the update bus, whose stages the interface ties to the
+pipe order, cannot cross from the west pair of partitions to the east pair in
+less (record `runs/r22_two_row.rst`). It is **not signed off** at the tops.
+The verdicts below come from `signoff run --record` of each configuration
+(records `runs/r16_spares_eco.rst`, `runs/r18_eco_held_nets.rst`,
+`runs/r20_speed_grade.rst` and `runs/r22_two_row.rst`), which wrote
+`runs/signoff.csv`; a top's figures are recorded only after its partition's
+run has passed (`make record`).
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -49,6 +45,7 @@ failed on the mutant row.
 | `lpm_top_fast` | top | speed grade | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 | `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, V5 and every layer above), `equiv` and `rtl` against the changed RTL |
 | `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
+| `lpm_top_2x2` | top | two-row derivative | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row; the partition is `lpm_pipe_final`'s; own floorplan check open on the channel between the rows |
 
 The open item is the same at every top. The top's mutant draw holds a mutant
 of the short table's length compare that is equivalent (the compare is
@@ -60,7 +57,7 @@ proved it equivalent after 31 s of CPU (38 s in the final top), and the
 command's `patience` setting does not raise the limit
 (`runs/r14_top_mutant_proofs.rst`). In the base top's record run of release
 1.2 the step finished in time, so that top gave 26 of 30 and SIGNOFF PASS with
-the row unused. The final, speed-grade and rehearsal tops did not. In its
+the row unused. The final, speed-grade, rehearsal and derivative tops did not. In its
 place `make checks` proves `lpm_short_table` with this mutation equal to the
 original module with the machine's equivalence tool, on both RTL revisions
 (`tools/mutant_proof.sh`). The other four survivors change no port by the
@@ -80,6 +77,21 @@ missed by 4.8 ps on the reset into clock-gate enables, whose clock pins sit
 about 130 ps up the tree; the plan, budgets and review are in the
 specification (Speed grade) and the design review (V1 to V11), the closure in
 `runs/r20_speed_grade.rst`. Its figures are in the targets table below.
+
+### Two-row derivative
+
+![two-row derivative top](doc/lpm_top_2x2.png)
+
+The derivative's top, routed: the west column with the command buffer and a
+shadow at its north end, the other shadow at its south end and the engine
+between them, pipes 0 and 1 in the north row, pipes 2 and 3 mirrored in the
+south row, and the update bus in the 18.9 um channel between the rows, where
+all four partitions' update, read-back, clock, reset and scan pins face it.
+The cluster pins of pipes 2 and 3 are on the south edge. `make derivative`
+builds only the top; `make checks` shows that every partition view it read is
+the final revision's file. The plan, the pin plan for the chip, the mirrored
+partition, the bus channel's count and the budgets are in the specification
+(Two-row derivative), the review in the design review (W1 to W8).
 
 ### Spare cells and the rehearsal
 
@@ -163,10 +175,11 @@ keeps these pins. The final revision's RTL and bench are patches in `eco/`,
 which make applies to a copy under `build/final/src`, so the base's RTL,
 scripts and databases rebuild unchanged.
 
-Releases 1.2 and 1.3 change no RTL of either revision: the spares are placed by
+Releases 1.2 to 1.4 change no RTL of either revision: the spares are placed by
 the layout flow, the rehearsal's RTL and bench are patches on the final
 revision in `eco/`, applied to a copy under `build/eco1/src`, and the speed
-grade takes the final revision's RTL and bench as they are.
+grade and the two-row derivative take the final revision's RTL and bench as
+they are.
 
 The constraints changed after the freeze for one reason: every mode held
 `scan_en` constant, so its tree was timed in no mode. The shift mode now
@@ -177,31 +190,32 @@ and partition places are unchanged.
 ## Targets and results
 
 Sign-off figures are from the record runs of release 1.2
-(`runs/r16_spares_eco.rst`) for the base and final revisions and from those of
-`runs/r20_speed_grade.rst` for the speed grade; flat timing is
-`scripts/flat_timing` on the same final netlists (`make checks`). Figures
-through the SRAMs rest on their typical-only views and are estimates. The
+(`runs/r16_spares_eco.rst`) for the base and final revisions, from those of
+`runs/r20_speed_grade.rst` for the speed grade and from `runs/r22_two_row.rst`
+for the two-row derivative, whose partition figures are the final revision's;
+flat timing is `scripts/flat_timing` on the same final netlists (`make
+checks`). Figures through the SRAMs rest on their typical-only views and are estimates. The
 rehearsal's figures are in the table above.
 
-| target | specification | base | final | speed grade |
-|---|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps |
-| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins |
-| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) |
-| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s |
-| latency | at most 10 cycles | 8 | 10 | 10 |
-| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW |
-| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition |
-| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks |
-| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed |
-| outline | near 2:1, channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` |
-| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares |
-| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open |
+| target | specification | base | final | speed grade | two-row derivative |
+|---|---|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps | +118.1 ps (top), +85.3 ps flat |
+| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat | SS +23.0 / FF +9.4 ps (top), +22.2 / +11.0 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins | flat: setup +4,305 ps, hold +98.8 / +38.4 ps, slew 254.9 ps at 24,795 SE pins |
+| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) | 14.4 ps late (SS and FF, flat) |
+| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 |
+| latency | at most 10 cycles | 8 | 10 | 10 | 10 |
+| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 | 4.008 |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.63% VDD, 0.79% VSS (at the command buffer) |
+| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition | 180.3 mW in all |
+| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top | 3.5% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks | 532 of 3,171 tracks |
+| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed | the final partition |
+| outline | near 2:1 (the row), channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` | die 202.93 x 378.00 um (1:1.86), 76,708 um2; channels 18.90 um between the rows (over the 12 um limit, open) and 11.98 um within them |
+| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares | the final partition; 17,859 of the top's own; 462 spares at the top |
+| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision | as the final revision |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open |
 
 ### Open items
 
@@ -214,8 +228,29 @@ rehearsal's figures are in the table above.
   been rehearsed on the speed grade's spares.
 - The rehearsal top's `frozen` judges ports, netlist and clock tree only; the
   layout's identity rests on `check-identity-eco1`.
-- `make handoff` ships the base, final and speed-grade revisions; it takes no
-  change from `build/ECO`.
+- The two-row derivative's channel between the rows is 18.9 um against the
+  12 um limit (pending row `floorplan.lpm_top_2x2.channels`). At least 714 bus
+  nets cross from the west pair of partitions to the east pair, because the
+  interface fixes each pipe's slot cycle and so the stage order, and at 12 um
+  the channel's rows cannot hold the 1,430 stage and merge flip-flops with
+  their wiring and those nets. Three layouts at 12 um (the stages free, the
+  shadows moved off the channel's mouth, the flip-flops fixed in front of the
+  pins) overflowed by 46,000 to 78,000 tracks, and two bus probes that halve
+  the crossing failed too (record r22). 18.9 um is the narrowest width that
+  routes; the die still meets its 76,750 um2.
+- The top's paths exceed the partition's update-bus (200 ps) and read-back
+  (250 ps) budgets in both floorplans, up to 376 and 579 ps in the row and 359
+  and 602 ps in the derivative. Both tops meet timing because the partition's
+  own paths from those pins are short, so they are closed on the partition's
+  timing views and flat timing, not on these budgets (review W2).
+- The partition's abstract has no SYMMETRY statement; the derivative places
+  its south row MX by hand, and a chip flow that re-places the partitions must
+  allow it.
+- The top's spare grid leaves the derivative's channel and the row's south
+  strip without a small cluster, so some bus cells lie up to 139 um (292 um in
+  the row) from a spare (review W5).
+- `make handoff` ships the base, final, speed-grade and derivative view sets;
+  it takes no change from `build/ECO`.
 - The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps):
   the repair on global routes sized the update engine's cone toward its 10 ps
   margin (record r19). The base and final revisions keep that setting, which
@@ -236,20 +271,24 @@ The test command, which CI runs through `.ci/run`:
     make ci
 
 `make` rebuilds both levels of the three revisions from the RTL to GDS, with
-the top's LEF and Liberty, `make fast` the speed grade alone, and `make eco`
-the rehearsal on the final revision. `make signoff` builds the three
-revisions and the rehearsal, signs off the four side by side (each partition
-before its top), and runs the project's own checks (`make checks`: the
+the top's LEF and Liberty, and the derivative's top; `make fast` builds the
+speed grade alone, `make derivative` the two-row derivative's top on the final
+partition, and `make eco` the rehearsal on the final revision. `make signoff`
+builds the three revisions, the rehearsal and the derivative, signs them off
+side by side (each partition before its tops), and runs the project's own
+checks (`make checks`: the
 floorplan check on every final DEF and the top's LEF, with the SLVT share and
 the M7 tracks kept free, scan shift through every chain, the four-state
 simulation on the RTL and the netlists, flat timing with the partition clock
 against the top's, the proof of the short table's equivalent mutant,
 `scripts/check_identity` between the revisions, between the final revision
-and the speed grade and between the final and the rehearsal top, and the ECO
-stage's refusal of a patch that the spares can't serve); it prints every
+and the speed grade and between the final and the rehearsal top, the check
+that the derivative read the final partition's views, and the ECO stage's
+refusal of a patch that the spares can't serve); it prints every
 verdict, each build as a step of its own, and fails at the end if any step
-failed. `make handoff` then writes the three revisions' deliverables (see the
-integration notes).
+failed. `make handoff` then writes the four view sets (see the integration
+notes). `make record` renews `runs/signoff.csv`, each partition before its
+tops, and records a top only once its partition's run has passed.
 `make model` runs the Murphi models of the update protocol (outside CI).
 Results go to `build/`, which may be a link to a cache folder.
 
@@ -269,7 +308,7 @@ signed off.
 | `eco/` | the final revision's RTL and bench, as patches on the base; the rehearsal's RTL and bench patches on the final revision and its netlist patch script |
 | `model/` | the reference model, its vector generator and the Murphi models |
 | `constraints/` | SDC by level and mode, the speed grade's in `LEVEL/fast`, and the table of each grade's period and budgets |
-| `flow/` | the layout scripts, one per stage |
+| `flow/` | the layout scripts, one per stage; the derivative's top in `flow/lpm_top_2x2` |
 | `tools/` | the make include, synthesis script and notes on the tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
