@@ -22,7 +22,7 @@ derivative below are made by `make doc-pictures` from the final DEFs.
 
 ## Status
 
-Release 1.4 adds the two-row derivative of the final revision (configuration
+Release 1.4 is commit 944c222. It adds the two-row derivative of the final revision (configuration
 `lpm_top_2x2`): the final revision's RTL and its signed-off partition as it
 stands, with a top floorplan of two rows of two, the south row mirrored. It
 misses one target. The channel between the two rows is 18.9 um against the
@@ -33,7 +33,11 @@ The verdicts below come from `signoff run --record` of each configuration
 (records `runs/r16_spares_eco.rst`, `runs/r18_eco_held_nets.rst`,
 `runs/r20_speed_grade.rst` and `runs/r22_two_row.rst`), which wrote
 `runs/signoff.csv`; a top's figures are recorded only after its partition's
-run has passed (`make record`).
+run has passed (`make record`). One `make signoff` on a fresh clone of 944c222
+with an empty build folder gave these verdicts, the base top OPEN on its
+`tool:` row, with `record` passing at every level and the own checks 33 of 33
+(record `runs/r23_release.rst`). In the `--release` runs the four partitions
+passed; the tops' release runs were not made in that session.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -148,6 +152,7 @@ give the steps for the approved mapping.
 | 1.1 | 5a2f766 | `runs/r15_release.rst`, a clean run of 5a2f766 | partitions PASS, tops OPEN on the `tool:` row; own checks 17 of 17; `--release` PASS at the partitions and FAIL at the tops on the same row; `make handoff` 59 files a revision |
 | 1.2 | cd627fb | `runs/r17_release.rst`, a clean run of cd627fb | partitions and rehearsal partition PASS; base top PASS, final and rehearsal tops OPEN on the `tool:` row; own checks 21 of 21; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files a revision |
 | 1.3 | 4c2bf77 | `runs/r21_release.rst`, a clean run of cd289fd, which differs in one recorded figure | four partitions PASS; every top OPEN on the `tool:` row (the grade's top after the renewed figure); own checks 28 of 28; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files for each of three revisions |
+| 1.4 | 944c222 | `runs/r23_release.rst`, a clean run of 944c222 | four partitions PASS; all five tops OPEN on the `tool:` row; own checks 33 of 33; `--release` PASS at the four partitions, the tops' not run; `make handoff` 59 files for each of four view sets |
 
 Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
 an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
