@@ -252,7 +252,7 @@ break. A figure the record does not give reads "not recorded".
      - SIGNOFF FAIL on the mutant row until its pending row; channel 18.9 um against 12 um, pending
    * - r23_release
      - three revisions, the rehearsal and the derivative
-     - make signoff from a clean checkout of 944c222, partition --release runs and make handoff
+     - make signoff from a clean checkout of 944c222, --release of every configuration and make handoff
      - as r16, r18, r20 and r22
      - 0
      - as r16, r18, r20 and r22
@@ -260,4 +260,4 @@ break. A figure the record does not give reads "not recorded".
      - 0 markers outside the stock classes
      - as r16, r20 and r22
      - partitions PASS, every top OPEN on the mutant row, record passed everywhere; own checks 33 of 33;
-       partition --release PASS, top --release runs not made; handoff 4 x 59 files
+       --release PASS at the four partitions, FAIL at the five tops on the mutant row; handoff 4 x 59 files

@@ -48,10 +48,23 @@ above once the builds were done::
     SIGNOFF PASS lpm_pipe_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
     SIGNOFF PASS lpm_pipe_fast: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The five tops' release runs were not made. The base top's was stopped at 02:20, after its equivalence
-step, so that the machine could finish the clean run within the session, and the others had not
-started. Under ``--release`` nothing may be open, and every top is OPEN on its mutant row in the run
-above, so those runs would fail on that row as in releases 1.1 to 1.3; that is an inference, not a run.
+The five tops' release runs were not made in that session. The base top's was stopped at 02:20, after its
+equivalence step, so that the machine could finish the clean run within the session, the derivative's
+(started at 04:14) ended with the session, and the others had not started. They were made in a later
+session, in the same clone with its build untouched, each with ``-j 4`` and an ``--out`` of its own, three
+side by side from 05:35 to 06:51, then the grade's and the rehearsal's tops until 07:56::
+
+    SIGNOFF FAIL lpm_top (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL lpm_top_final (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL lpm_top_2x2 (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL lpm_top_eco1 (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL lpm_top_fast (not signed off): 30 passed; failed: mutants; not applicable: antenna, rebuilt, faults
+
+Every top fails on its mutant row alone, 25 of 30 caught against a bar of 26, which ``--release`` does not
+let a pending row hold open. The base top's prover left the short table's equivalent mutant (26) undecided
+within its limit again, so in this run the base top is at 25 of 30 too. Every other check of every top
+passed, ``record`` with them (17 of 17 items each), so the figures are those of the record runs: the derivative's setup +118.1 ps and hold +9.4 ps, die
+76,708 um2, power 180.3 mW.
 
 Hand-off
 --------

@@ -36,8 +36,9 @@ The verdicts below come from `signoff run --record` of each configuration
 run has passed (`make record`). One `make signoff` on a fresh clone of 944c222
 with an empty build folder gave these verdicts, the base top OPEN on its
 `tool:` row, with `record` passing at every level and the own checks 33 of 33
-(record `runs/r23_release.rst`). In the `--release` runs the four partitions
-passed; the tops' release runs were not made in that session.
+(record `runs/r23_release.rst`). In the `--release` runs in that clone the four
+partitions passed and the five tops failed on the mutant row alone, 25 of 30
+against a bar of 26, which `--release` does not let a pending row hold open.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -152,7 +153,7 @@ give the steps for the approved mapping.
 | 1.1 | 5a2f766 | `runs/r15_release.rst`, a clean run of 5a2f766 | partitions PASS, tops OPEN on the `tool:` row; own checks 17 of 17; `--release` PASS at the partitions and FAIL at the tops on the same row; `make handoff` 59 files a revision |
 | 1.2 | cd627fb | `runs/r17_release.rst`, a clean run of cd627fb | partitions and rehearsal partition PASS; base top PASS, final and rehearsal tops OPEN on the `tool:` row; own checks 21 of 21; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files a revision |
 | 1.3 | 4c2bf77 | `runs/r21_release.rst`, a clean run of cd289fd, which differs in one recorded figure | four partitions PASS; every top OPEN on the `tool:` row (the grade's top after the renewed figure); own checks 28 of 28; `--release` PASS at the partitions and FAIL at every top on the same row; `make handoff` 59 files for each of three revisions |
-| 1.4 | 944c222 | `runs/r23_release.rst`, a clean run of 944c222 | four partitions PASS; all five tops OPEN on the `tool:` row; own checks 33 of 33; `--release` PASS at the four partitions, the tops' not run; `make handoff` 59 files for each of four view sets |
+| 1.4 | 944c222 | `runs/r23_release.rst`, a clean run of 944c222 | four partitions PASS; all five tops OPEN on the `tool:` row; own checks 33 of 33; `--release` PASS at the four partitions and FAIL at the five tops on the same row; `make handoff` 59 files for each of four view sets |
 
 Release 1.0 is commit a63d81d. Its README gave the verdicts of a clean run of
 an earlier commit, 5327a38. One `make signoff` on a fresh clone of a63d81d
