@@ -37,15 +37,8 @@ sdc = ["constraints/lpm_pipe/capture.sdc"]
 
 # Port budgets of the partition, derived in the specification's budget table:
 # the cluster ports keep 550 ps outside, the update bus and read-back ports
-# face the top's stage register under the partition's south edge.
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.2]
-output_ns = [0.0, 0.25]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 5
-
+# face the top's stage register under the partition's south edge. The first
+# entry that matches a port binds it, so the cluster entries stand ahead of "*".
 [[timing.port]]
 name = "req_*"
 modes = ["func"]
@@ -59,6 +52,14 @@ name = "rsp_*"
 modes = ["func"]
 input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.55]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
