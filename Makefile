@@ -6,12 +6,13 @@
 include tools/flow.mk
 
 .PHONY: all signoff signoff-pipe signoff-pipe-quick signoff-top signoff-pipe-final signoff-top-final
-all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast derivative
+all: pipe-gds views top-gds $(TOP_VIEW_FILES) pictures final fast derivative lp
 
 # the README's pictures of the final levels, coarser than the build's, the final partition's spares, the
-# rehearsal's changed nets and the speed grade's levels; generated, committed with this rule
+# rehearsal's changed nets, the speed grade's levels and the low-power revision's levels with the partition's clock
+# gates highlighted; generated, committed with this rule
 .PHONY: doc-pictures
-doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast derivative
+doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast derivative lp
 	PICTURE_DEF=$(PIPE)/6_final.def PICTURE_PNG=doc/lpm_pipe.png PICTURE_RESOLUTION=0.12 \
 		$(DRAW) flow/picture.tcl > $(PIPE)/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(TOP)/6_final.def PICTURE_PNG=doc/lpm_top.png PICTURE_RESOLUTION=0.3 \
@@ -28,8 +29,13 @@ doc-pictures: $(PIPE)/6_final.odb $(TOP)/6_final.odb flow/picture.tcl eco fast d
 		PARTITION_VIEWS=$(OUT)/fast/lpm_pipe/views $(DRAW) flow/picture.tcl > $(FAST)/lpm_top/logs/doc_picture.log 2>&1
 	PICTURE_DEF=$(DERIV)/lpm_top/6_final.def PICTURE_PNG=doc/lpm_top_2x2.png PICTURE_RESOLUTION=0.3 \
 		PARTITION_VIEWS=$(OUT)/final/lpm_pipe/views $(DRAW) flow/picture.tcl > $(DERIV)/lpm_top/logs/doc_picture.log 2>&1
+	PICTURE_DEF=$(LP)/lpm_pipe/6_final.def PICTURE_PNG=doc/lpm_pipe_lp.png PICTURE_RESOLUTION=0.12 \
+		PICTURE_CELLS='*_clock_gate*' $(DRAW) flow/picture.tcl > $(LP)/lpm_pipe/logs/doc_picture.log 2>&1
+	PICTURE_DEF=$(LP)/lpm_top/6_final.def PICTURE_PNG=doc/lpm_top_lp.png PICTURE_RESOLUTION=0.3 \
+		PARTITION_VIEWS=$(OUT)/lp/lpm_pipe/views $(DRAW) flow/picture.tcl > $(LP)/lpm_top/logs/doc_picture.log 2>&1
 	test -s doc/lpm_pipe.png && test -s doc/lpm_top.png && test -s doc/lpm_pipe_spares.png && test -s doc/lpm_pipe_$(ECO).png \
-		&& test -s doc/lpm_pipe_fast.png && test -s doc/lpm_top_fast.png && test -s doc/lpm_top_2x2.png
+		&& test -s doc/lpm_pipe_fast.png && test -s doc/lpm_top_fast.png && test -s doc/lpm_top_2x2.png \
+		&& test -s doc/lpm_pipe_lp.png && test -s doc/lpm_top_lp.png
 
 # final revision: the patches in eco/ applied to a copy of the RTL and bench, laid out from the base's floorplan
 FINAL := $(BUILD)/final
@@ -69,6 +75,32 @@ fast-pipe: final-pipe
 fast-top: fast-pipe final-top
 	$(FAST_MAKE) top-gds
 
+# low-power revision of the final revision: the SRAM clock gates of eco/lp_rtl.patch on a copy of the final
+# revision's RTL, both levels laid out again in the final revision's floorplan with its outline, places and pins,
+# under the lp row of the grade table (the partition's update and read-back budgets) and flow/grade_lp.tcl; it is
+# judged by the final revision's bench as it is
+LP := $(BUILD)/lp
+LP_SRC := $(LP)/src
+LP_PATCHES := eco/lp_rtl.patch
+LP_MAKE = $(MAKE) --no-print-directory BUILD=$(LP) RTL_DIR=$(LP_SRC)/rtl BASE_BUILD=$(FINAL) GRADE=lp
+.PHONY: lp lp-src lp-pipe lp-top
+
+lp: lp-top
+
+lp-src: final-src
+	@mkdir -p $(LP)
+	@{ sha256sum $(LP_PATCHES) $$(find $(FINAL_SRC)/rtl -type f | sort); } | sha256sum > $(LP)/src.inputs.new
+	@if cmp -s $(LP)/src.inputs.new $(LP)/src.inputs && test -d $(LP_SRC); then rm $(LP)/src.inputs.new; \
+	else rm -rf $(LP_SRC) && mkdir -p $(LP_SRC) && cp -r $(FINAL_SRC)/rtl $(LP_SRC)/ \
+		&& for patch in $(LP_PATCHES); do patch -p1 --no-backup-if-mismatch -s -d $(LP_SRC) < $$patch || exit 1; done \
+		&& mv $(LP)/src.inputs.new $(LP)/src.inputs && echo "lp-src: patched copy in $(LP_SRC)"; fi
+
+lp-pipe: lp-src final-pipe
+	$(LP_MAKE) pipe-gds views
+
+lp-top: lp-pipe final-top
+	$(LP_MAKE) top-gds
+
 # two-row derivative of the final revision: the final revision's top RTL in a floorplan of its own, the
 # partitions in two rows of two (flow/lpm_top_2x2), with the final revision's hardened partition as it stands;
 # this builds only the top
@@ -104,15 +136,15 @@ eco: final-top eco-synth
 eco-synth: eco-src
 	$(ECO_MAKE) $(ECO_BUILD)/lpm_pipe/1_synth.v
 
-# hand-off of the three revisions and the derivative: the top's GDS, both levels' netlists, SPEF, constraints
+# hand-off of the three revisions, the derivative and the low-power revision: the top's GDS, both levels' netlists, SPEF, constraints
 # by mode, sign-off timing reports, the scan-enable tree's timing in shift mode at SS and FF, and the top's
 # LEF and Liberty for the chip; `make signoff` must have run first
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift capture
 HANDOFF_CORNERS := SS TT FF
-.PHONY: handoff handoff-base handoff-final handoff-fast handoff-2x2
+.PHONY: handoff handoff-base handoff-final handoff-fast handoff-2x2 handoff-lp
 
-handoff: handoff-base handoff-final handoff-fast handoff-2x2
+handoff: handoff-base handoff-final handoff-fast handoff-2x2 handoff-lp
 
 handoff-base: $(TOP)/6_final.gds $(TOP_VIEW_FILES)
 	$(call handoff,base,$(BUILD)/lpm_top,lpm_top,$(BUILD)/lpm_pipe,lpm_pipe,)
@@ -124,6 +156,10 @@ handoff-final: final-top
 handoff-fast: fast-top
 	$(FAST_MAKE) $(FAST)/lpm_top/views/lpm_top.lef
 	$(call handoff,fast,$(FAST)/lpm_top,lpm_top_fast,$(FAST)/lpm_pipe,lpm_pipe_fast,/fast)
+
+handoff-lp: lp-top
+	$(LP_MAKE) $(LP)/lpm_top/views/lpm_top.lef
+	$(call handoff,lp,$(LP)/lpm_top,lpm_top_lp,$(LP)/lpm_pipe,lpm_pipe_lp,/lp)
 
 # the derivative ships the final revision's partition views with its own top
 handoff-2x2: derivative
@@ -172,7 +208,8 @@ endef
 # sign-off, one whole run at a time; the quick run judges timing between layouts
 SIGNOFF_JOBS := 4
 SIGNOFF_RUNS := signoff-run-pipe signoff-run-top signoff-run-pipe-final signoff-run-top-final signoff-run-pipe-$(ECO) \
-	signoff-run-top-$(ECO) signoff-run-pipe-fast signoff-run-top-fast signoff-run-top-2x2
+	signoff-run-top-$(ECO) signoff-run-pipe-fast signoff-run-top-fast signoff-run-top-2x2 signoff-run-pipe-lp \
+	signoff-run-top-lp
 .PHONY: $(SIGNOFF_RUNS)
 
 signoff-pipe-quick: $(PIPE)/6_final.gds
@@ -212,6 +249,12 @@ signoff-run-top-fast:
 signoff-run-top-2x2:
 	signoff run signoff/lpm_top_2x2.toml -j $(SIGNOFF_JOBS)
 
+signoff-run-pipe-lp:
+	signoff run signoff/lpm_pipe_lp.toml -j $(SIGNOFF_JOBS)
+
+signoff-run-top-lp:
+	signoff run signoff/lpm_top_lp.toml -j $(SIGNOFF_JOBS)
+
 signoff-run-pipe-$(ECO):
 	signoff run signoff/lpm_pipe_$(ECO).toml -j $(SIGNOFF_JOBS)
 
@@ -222,7 +265,7 @@ signoff-run-top-$(ECO):
 # each chain records its partition first and records its tops only after that run has said SIGNOFF PASS; a
 # chain stops there otherwise. RECORD picks chains, all of them by default.
 RECORD_CHAINS := lpm_pipe:lpm_top lpm_pipe_final:lpm_top_final:lpm_top_2x2 lpm_pipe_$(ECO):lpm_top_$(ECO) \
-	lpm_pipe_fast:lpm_top_fast
+	lpm_pipe_fast:lpm_top_fast lpm_pipe_lp:lpm_top_lp
 RECORD ?= $(RECORD_CHAINS)
 .PHONY: record
 
@@ -245,10 +288,10 @@ record:
 # them hashes or rebuilds a stage, and each sign-off run writes only its own folder. Every step runs even
 # after a failure, each verdict is printed with the command's last line, and the run fails at the end if any
 # step failed.
-BUILD_STEPS := build-base build-final build-$(ECO) build-fast build-2x2
+BUILD_STEPS := build-base build-final build-$(ECO) build-fast build-2x2 build-lp
 SIGNOFF_CHAINS := signoff-run-pipe,signoff-run-top signoff-run-pipe-final,signoff-run-top-final \
 	wait-pipe-final,signoff-run-top-2x2 signoff-run-pipe-$(ECO),signoff-run-top-$(ECO) \
-	signoff-run-pipe-fast,signoff-run-top-fast
+	signoff-run-pipe-fast,signoff-run-top-fast signoff-run-pipe-lp,signoff-run-top-lp
 VERDICTS := $(BUILD)/verdicts
 comma := ,
 .PHONY: $(BUILD_STEPS)
@@ -262,6 +305,8 @@ build-$(ECO): eco
 build-fast: fast
 
 build-2x2: derivative
+
+build-lp: lp
 
 # The derivative's top waits in a chain of its own until the final partition's run has ended.
 .PHONY: wait-pipe-final
@@ -298,12 +343,17 @@ signoff:
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
 	check-four-state-netlist check-flat-timing check-mutant-proof
+# The low-power revision has RTL of its own, but its short table is the final revision's, whose equivalent
+# mutant check-mutant-proof-final proves.
+LP_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
+	check-four-state-netlist check-flat-timing
 # The speed grade has the final revision's RTL, so its own checks are those of its layout.
 GRADE_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-netlist \
 	check-flat-timing
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-identity-$(ECO) \
 	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal $(addsuffix -fast,$(GRADE_CHECKS)) check-identity-fast \
-	check-floorplan-top-2x2 check-scan-top-2x2 check-four-state-netlist-2x2 check-flat-timing-2x2 check-views-2x2
+	check-floorplan-top-2x2 check-scan-top-2x2 check-four-state-netlist-2x2 check-flat-timing-2x2 check-views-2x2 \
+	$(addsuffix -lp,$(LP_CHECKS)) check-identity-lp check-trace-lp
 .PHONY: checks $(CHECK_STEPS)
 
 checks:
@@ -315,7 +365,7 @@ checks:
 	echo "checks: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION,GRADE,TOP VIEWS' MAKE)
+# $(call revision_checks,SUFFIX,LEVELS' BUILD,PREREQUISITE,DESIGN DESCRIPTION,REVISION,GRADE,TOP VIEWS' MAKE,RTL COPY)
 define revision_checks
 check-floorplan-pipe$(1): $(3)
 	scripts/check_floorplan --level lpm_pipe --def $(2)/lpm_pipe/6_final.def --start $(2)/lpm_pipe/2_1_floorplan.def \
@@ -337,7 +387,7 @@ check-scan-top$(1): $(3)
 	scripts/scan_shift --top lpm_top --netlist $(2)/lpm_top/6_final.v --netlist $(2)/lpm_pipe/6_final.v \
 		--simulator "$(SIMULATE)" --build $(CHECKS)/scan_top$(1)
 
-check-four-state-rtl$(1): $(if $(1),final-src)
+check-four-state-rtl$(1): $(if $(8),$(8),$(if $(1),final-src))
 	scripts/four_state --design $(4) --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_rtl$(1)
 
 check-four-state-netlist$(1): $(3)
@@ -358,6 +408,7 @@ endef
 $(eval $(call revision_checks,,$(BUILD),$(TOP)/6_final.gds,designs/lpm_top.json,base,,$(MAKE) --no-print-directory))
 $(eval $(call revision_checks,-final,$(FINAL),final-top,designs/lpm_top_final.json,final,,$(FINAL_MAKE)))
 $(eval $(call revision_checks,-fast,$(FAST),fast-top,designs/lpm_top_fast.json,final,fast,$(FAST_MAKE)))
+$(eval $(call revision_checks,-lp,$(LP),lp-top,designs/lpm_top_lp.json,final,lp,$(LP_MAKE),lp-src))
 
 # two-row derivative: its own top with the final revision's partition as it stands
 check-floorplan-top-2x2: derivative
@@ -432,6 +483,20 @@ check-identity-fast: final-top fast-top
 		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(FAST)/lpm_pipe/6_final.def \
 		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(FAST)/lpm_pipe/views/lpm_pipe.lef \
 		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(FAST)/lpm_top/views/lpm_top.lef
+
+# the low-power revision drops in for the final revision: the same outline, partition places and pins
+check-identity-lp: final-top lp-top
+	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
+	$(LP_MAKE) $(LP)/lpm_top/views/lpm_top.lef
+	scripts/check_identity --base-top $(FINAL)/lpm_top/6_final.def --final-top $(LP)/lpm_top/6_final.def \
+		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(LP)/lpm_pipe/6_final.def \
+		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(LP)/lpm_pipe/views/lpm_pipe.lef \
+		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(LP)/lpm_top/views/lpm_top.lef
+
+# the low-power revision against the final revision, cycle by cycle at the pipe's ports and row registers
+check-trace-lp: lp-src final-src
+	scripts/trace_compare --reference $(FINAL_SRC)/rtl --candidate $(LP_SRC)/rtl --simulator "$(SIMULATE)" \
+		--build $(CHECKS)/trace_lp
 
 # the change: the final top's layout unchanged, with the partition's outline and pins, its partition's chains,
 # and flat timing of the final top with it

@@ -4,7 +4,7 @@ SIGNOFF := signoff
 CI_OUT := $(BUILD)/signoff
 CI_STEPS := ci-model ci-checks ci-function-pipe ci-function-top ci-function-pipe-final ci-function-top-final \
 	ci-function-pipe-$(ECO) ci-function-top-$(ECO) ci-design-fast ci-flow ci-floorplan ci-equiv ci-early-pipe ci-early-top \
-	ci-early-pipe-fast ci-early-top-fast ci-design-2x2 ci-early-top-2x2
+	ci-early-pipe-fast ci-early-top-fast ci-design-2x2 ci-early-top-2x2 ci-function-lp ci-early-pipe-lp ci-early-top-lp
 
 .PHONY: ci model $(CI_STEPS)
 
@@ -23,7 +23,7 @@ ci-model:
 	$(MAKE) -C model test check-vectors check-vectors-final check-vectors-eco1
 
 # the own checks fail on their planted faults
-ci-checks:
+ci-checks: lp-src
 	scripts/self_test --simulator "$(SIMULATE)" --sta "$(LAYOUT)" --build $(BUILD)/checks/self_test
 
 # bench, coverage and mutants, design description and lock on each level
@@ -61,6 +61,22 @@ ci-design-2x2: final-src
 ci-early-top-2x2: final-src
 	$(DERIV_MAKE) $(DERIV)/lpm_top/1_synth.v
 	$(SIGNOFF) run signoff/lpm_top_2x2.toml --early $(DERIV)/lpm_top/1_synth.v --out $(CI_OUT)/ci_top_2x2_early
+
+# The low-power revision is judged by the final revision's bench as it is; its coverage and mutants run in
+# make signoff.
+ci-function-lp: lp-src
+	$(SIGNOFF) run signoff/lpm_pipe_lp.toml --only lock,design,bench --out $(CI_OUT)/ci_pipe_lp_function
+	$(SIGNOFF) run signoff/lpm_top_lp.toml --only lock,design,bench --out $(CI_OUT)/ci_top_lp_function
+
+# the low-power partition placed with its spares in the final revision's floorplan, and its top synthesized
+ci-early-pipe-lp: lp-src $(PIPE)/2_1_floorplan.odb
+	$(FINAL_MAKE) $(FINAL)/lpm_pipe/2_1_floorplan.odb
+	$(LP_MAKE) $(LP)/lpm_pipe/3_spares.odb $(LP)/lpm_pipe/3_place.checked
+	$(SIGNOFF) run signoff/lpm_pipe_lp.toml --early $(LP)/lpm_pipe/3_spares.def --out $(CI_OUT)/ci_pipe_lp_early
+
+ci-early-top-lp: lp-src
+	$(LP_MAKE) $(LP)/lpm_top/1_synth.v
+	$(SIGNOFF) run signoff/lpm_top_lp.toml --early $(LP)/lpm_top/1_synth.v --out $(CI_OUT)/ci_top_lp_early
 
 # floorplan and scan targets of the placed partition with its spares
 ci-floorplan: ci-flow

@@ -413,3 +413,101 @@ layout at 18.9 um, which was then signed off unchanged.
      - low
      - Added.
      - ``make handoff``
+
+The low-power revision's plan (specification, Low-power revision) was read
+against the requirements before its first layout by a reader who had no part
+in it. The reading worked its cases through the patched RTL, simulated the
+final and the low-power partition side by side, and probed the final routed
+partition with a gate put in front of four macros in memory.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - The plan timed a gate's enable against the macro's 50 ps setup. The
+       gate's own setup is 82 to 87 ps (RVT ICGx1) at its clock pin, which
+       sits up the tree by the gate's delay. Level 24's enable had 107.6 ps
+       at the macro in the final layout; with the gate at the macro's place
+       the probe left about 60 ps, and a gate hung higher, as the row gates
+       are, would miss.
+     - high
+     - The specification budgets the enable at the gate, and the revision
+       takes its clock gates in LVT (``flow/grade_lp.tcl``).
+     - sign-off ``slack`` at SS on ``lpm_pipe_lp``
+   * - L2
+     - Hold at the macros' inputs at FF was only 15.9 to 20.3 ps in the final
+       layout. A gate left where the leaf buffer stood delays the macro's
+       clock, and the probe gave -50 to -55 ps on every input. Hold buffers
+       on ``ce_in`` also delay the gate's enable, which is the same net.
+     - high
+     - The specification states both windows; the tree builder balances the
+       macros' clocks through their gates, and the routed layout is judged at
+       both corners.
+     - sign-off ``slack`` (hold at FF) on ``lpm_pipe_lp``;
+       ``6_final.macro_clocks.rpt``
+   * - L3
+     - Function, ports, cycles and latency: the macro models keep ``rd_out``
+       with the chip enable low, so a gated edge changes nothing. A row write,
+       a read-back, a chunk fill before its pointer write, shift and capture
+       and a reset in mid-traffic gave the same ports and row registers in
+       every one of 7,665 cycles in both revisions.
+     - none
+     - The side-by-side bench is kept as an own check.
+     - ``check-trace-lp``; the locked bench on ``lpm_pipe_lp`` and
+       ``lpm_top_lp``
+   * - L4
+     - In scan shift ``scan_en`` forces the gates open, so the macros make the
+       same random reads and writes as in the final revision; in capture
+       each gate follows its enable, and the rows capture the same values. The
+       scan-stitched netlist was not simulated in the reading.
+     - low
+     - none needed
+     - ``check-scan-pipe-lp``, ``check-scan-top-lp``
+   * - L5
+     - The eight gates do not pass the clock during reset, which the
+       specification said of every gate. In a four-state simulation a gate is
+       unknown until its enable is known, and a lookup of an unwritten row
+       makes a chunk level's enable unknown, as in the final revision.
+     - low
+     - The specification names the exception.
+     - ``check-four-state-rtl-lp``, ``check-four-state-netlist-lp``
+   * - L6
+     - The plan counted five gates; the patch adds eight.
+     - low
+     - Corrected.
+     - the patch
+   * - L7
+     - The saving of 15.2 mW a partition is sound: the sign-off's activity
+       comes from a simulation with the gate's latch, so a gated clock pin
+       toggles only on enabled cycles.
+     - none
+     - none needed
+     - sign-off ``power`` on ``lpm_pipe_lp``
+   * - L8
+     - The 420 and 640 ps budgets leave about 337 and 115 ps inside by the
+       final partition's paths, and the read-back is the one to watch. The
+       plan said the update bus enters the slot registers; it enters the
+       notice registers, their gate's enable and the ready decode. The top's
+       constraints read neither budget, and the two-row derivative's 602 ps
+       leaves 6% of margin.
+     - low
+     - Text corrected; the margin for the derivative is stated.
+     - sign-off ``slack`` on ``lpm_pipe_lp``
+   * - L9
+     - ``SYMMETRY X`` lets a chip place a partition mirrored, which moves its
+       cluster pins to the south edge.
+     - low
+     - The integration notes say so; the two-row derivative is the case that
+       needs it.
+     - ``make handoff``
+   * - L10
+     - The patch's comments quoted the workload's percentages.
+     - low
+     - Shortened to the instance power that each gate attacks.
+     - the patch

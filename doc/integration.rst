@@ -147,10 +147,11 @@ place.
 Deliverables
 ------------
 
-``make handoff`` writes four view sets, the base under ``build/handoff/base``,
+``make handoff`` writes five view sets, the base under ``build/handoff/base``,
 the final revision (ECMP) under ``build/handoff/final``, its 1.1 GHz speed
-grade under ``build/handoff/fast`` and its two-row derivative under
-``build/handoff/2x2``, after ``make signoff`` has signed them off. Each folder
+grade under ``build/handoff/fast``, its two-row derivative under
+``build/handoff/2x2`` and its low-power revision under ``build/handoff/lp``,
+after ``make signoff`` has signed them off. Each folder
 holds a manifest of checksums.
 
 .. list-table::
@@ -199,6 +200,21 @@ flip-flops a chain holds and their order are the grade's own, and test patterns
 come from the grade's netlists.
 Static IR drop was judged with the SRAMs at 2.2 and 1.1 mW, scaled with the
 clock.
+
+Low-power revision
+------------------
+
+The low-power revision is the final revision with a clock gate in front of
+each of the partition's eight SRAMs, laid out again at 1.0 GHz in the final
+revision's floorplan. Its function, latency, outline, partition places, pins
+and pin order are the final revision's, so the chip swaps it in with the final
+revision's pin and outline definition and times it with its own views,
+netlists, parasitics and constraints from ``build/handoff/lp``. The gates'
+test enable is ``scan_en``, so the SRAMs are clocked in every shift cycle as
+before, and the chains are stitched after the revision's own placement, so
+test patterns come from its netlists. Its partition abstract states
+``SYMMETRY X``, so a chip flow that places the partitions itself may mirror
+them about the x axis, which puts their cluster pins on the south edge.
 
 Two-row derivative
 ------------------

@@ -1342,3 +1342,316 @@ pins are much shorter than the budgets allowed for. The top is therefore
 closed on the partition's timing views, whose arcs hold those paths, and on
 flat timing of the whole block, and not on the budgets. This holds for the
 row as well and is listed as an open item.
+
+Low-power revision
+------------------
+
+The low-power revision keeps the final revision's function, ports, latency,
+outline, partition places, pins, clock and limits, and draws at least 10% less
+on the same workload: at most 37.0 mW a partition and 162.0 mW for the top with
+its four partitions, against 41.1 and 180.2 mW. It is the final revision's RTL
+with one patch, ``eco/lp_rtl.patch``, laid out again in the final revision's
+floorplan. ``make lp`` builds it in ``build/lp``, and its sign-off
+configurations are ``lpm_pipe_lp`` and ``lpm_top_lp``, judged by the final
+revision's bench and vectors as they are.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's power figure is the workload of the bench (``+test=workload``)
+simulated on the routed netlist at the typical corner, with extracted
+parasitics, plus a fixed 2.0 mW for each fakeram_256x128 and 1.0 mW for each
+other SRAM from the limits. A partition has eight SRAMs, so 13.0 mW of its
+41.1 mW is that fixed share and cannot move without removing a macro.
+
+Most of the rest is the macros' clocks. The fakeram Liberty charges 1.345 pJ on
+each clock edge whether the macro is enabled or not, so every macro takes
+2.69 mW at 1.0 GHz, 21.5 mW for the eight, while their chip enables are high in
+only 2.3 macro-cycles of every 8 on this workload. The standard cells take
+5.5 mW, of which the clock tree is 1.6 mW.
+
+.. list-table:: Partition power by unit, final revision (mW)
+   :header-rows: 1
+
+   * - unit
+     - final revision
+   * - SRAMs by their Liberty: tenant directory, level 16, level 24 (three),
+       level 32 (three)
+     - 22.64 (2.84, 2.84, 8.50, 8.47)
+   * - SRAMs, fixed share from the limits
+     - 13.00
+   * - clock tree and clock gates
+     - 1.64
+   * - lookup stage registers
+     - 1.25
+   * - short table
+     - 0.83
+   * - slot and notice registers
+     - 0.42
+   * - level 24 and level 32 logic
+     - 0.37
+   * - longest-hit select
+     - 0.32
+   * - tenant directory and level 16 logic
+     - 0.22
+   * - member select and group table
+     - 0.21
+   * - read-back, port buffers, scan-enable tree, spares
+     - 0.17
+   * - cells that no unit could take
+     - 0.03
+   * - total (sign-off figure)
+     - 41.11
+
+The tables come from ``scripts/power_breakdown``, which sums the sign-off
+run's instance power (``power/instances.tsv``) by unit and checks the sum
+against the run's figure. Cells that synthesis or repair named without
+hierarchy take the unit of the cells that they drive, so the split between
+neighbouring units is an estimate. The partition's figures are those of the
+final partition's sign-off run recorded in ``runs/signoff.csv``, and the top's
+are from a power-only sign-off run of the final top in the working build,
+which gave the recorded 180.2 mW.
+
+By class the partition's 41.1 mW is 35.6 mW of macros, 2.4 mW sequential,
+1.6 mW clock and 1.4 mW combinational, and only 1.06 mW of it leaks, nearly
+all in the macros by their Liberty.
+
+.. list-table:: Top power by unit, final revision (mW)
+   :header-rows: 1
+
+   * - unit
+     - final revision
+   * - four partitions, each at its own run's figure
+     - 164.42
+   * - shadows' SRAMs by their Liberty
+     - 5.64
+   * - command buffer's register file by its Liberty
+     - 4.17
+   * - the top's SRAMs, fixed share from the limits
+     - 3.00
+   * - clock tree and clock gates
+     - 1.39
+   * - update engine
+     - 0.73
+   * - bus stages and merges
+     - 0.43
+   * - port buffers
+     - 0.25
+   * - AXI4-Lite slave, command buffer logic, shadows' logic, reset, scan,
+       spares and cells that no unit could take
+     - 0.16
+   * - total (sign-off figure)
+     - 180.18
+
+On the sign-off workload (7,122 ns) each pipe has a request in 75% to 76% of
+the cycles and the update bus carries a slot in 26%. Row writes reach level 24
+in 9.8% of the cycles, level 32 in 10.4%, level 16 in 4.3%, the tenant
+directory in 3.7% and the short and group tables in under 0.4%.
+
+.. list-table:: SRAM enables on the workload (share of cycles)
+   :header-rows: 1
+
+   * - macro
+     - chip enable
+     - write enable
+   * - tenant directory
+     - 62.0%
+     - 3.7%
+   * - level 16
+     - 62.9%
+     - 4.3%
+   * - level 24 bitmap, entries low, entries high
+     - 33.9%, 21.9%, 10.2%
+     - 11.6%, 5.0%, 4.9%
+   * - level 32 bitmap, entries low, entries high
+     - 22.1%, 10.0%, 10.3%
+     - 12.2%, 5.2%, 5.2%
+   * - top: level-24 and level-32 shadows
+     - 9.8%, 9.5%
+     -
+
+Every macro's clock runs in every cycle, so the SRAMs are clocked in about
+four cycles of five in which they load nothing. Among the registers, 263 of
+the partition's flip-flops have an ungated clock and change in under 10% of
+the cycles (0.34 mW, most of it the short table's result registers, which
+change in about 2%), and 520 at the top (0.60 mW, most of it in the update
+engine's command registers, which change in under 1%). The slot and notice
+registers and the update stages are behind clock gates already.
+
+Plan
+~~~~
+
+Each candidate was estimated from the final revision's instance power and the
+workload's activity. Savings are for one partition unless the top is named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - estimated saving
+     - cost
+     - decision
+   * - gate each partition SRAM's clock with its chip enable
+     - 15.2 mW a partition, 61.0 mW at the top (the eight macros' idle share of
+       2.69 mW: tenant directory 1.02, level 16 1.00, level 24 bitmap 1.78,
+       entries 2.10 and 2.42, level 32 bitmap 2.10, entries 2.42 and 2.41)
+     - eight ICGx1 a partition, one a macro. The enables are the macros' own chip enables,
+       which come from stage registers. A gate's enable must now settle before
+       the gate's clock pin, a little ahead of the macro's, against the macro's
+       own 50 ps setup. No stage is added, so the latency stays 10 cycles. The
+       macros are on no scan chain, and the gates' test enable is ``scan_en``,
+       so shift clocks the macros as before and capture gates them as in
+       function
+     - taken
+   * - gate the top's three SRAMs (the shadows and the command buffer)
+     - up to 8 mW at the top, by their enables' duty on this workload
+     - the top's RTL and its update engine change, and the top is signed off
+       again from a new draw of mutants
+     - not taken: the partitions alone bring the top some 61 mW under its
+       goal's 18 mW
+   * - gate the lookup stage registers of an idle pipe (requests in 76% of
+       cycles)
+     - about 0.2 mW (a quarter of the stage registers' 0.9 mW)
+     - a gate ahead of each stage group, with an enable from the stage's valid
+     - not taken
+   * - slot and notice registers that move only with a write
+     - none: they are behind clock gates already (the ``upd1`` to ``upd7``
+       gates, the slot and notice gates of the front end)
+     -
+     - nothing to do
+   * - stop carrying bits past the stage that last reads them
+     - under 0.1 mW
+     - RTL changes in every stage
+     - not taken
+   * - the short table's compare
+     - under 0.1 mW of its 0.25 mW
+     - a registered match or a narrower compare
+     - not taken
+   * - the clock tree (levels, gates ahead of large groups, sink clustering,
+       buffer sizes)
+     - about 0.3 mW of its 1.6 mW
+     - tree settings differ from the final revision's, and skew and hold move
+     - not taken
+   * - sizing and threshold-voltage recovery
+     - under 0.03 mW: the standard cells leak 0.03 mW in all, the macros
+       1.03 mW by their Liberty
+     - repair runs with power as a cost
+     - not taken
+
+With the first measure alone the partition is expected at about 25.9 mW and
+the top at about 119 mW.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+Each macro's clock passes through its own gate (``u_tenant_clock_gate``,
+``u_level16_clock_gate`` and, in each chunk level, ``u_low_clock_gate``,
+``u_high_clock_gate`` and ``u_bitmap_clock_gate``), whose enable is the
+macro's chip enable. The macro model reads and writes only on an edge with its
+chip enable high and otherwise holds its output, so dropping the edges on
+which the enable is low changes no macro output and no port in any cycle. The
+macros' chip-enable pins stay connected as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - behaviour
+   * - a lookup in a cycle
+     - the tenant directory and level 16 are enabled in the address cycle after
+       the port registers, as before, and a chunk level's macros when the
+       level is read
+   * - a row write arriving at a gated macro
+     - the write slot drives the macro's chip enable in its address cycle, so
+       the gate opens for exactly that edge
+   * - a slot read (read-back)
+     - as a write: the read's chip enable opens the gate
+   * - a new chunk filled before its pointer swaps
+     - the fill is a sequence of row writes, each opening its macro's gate,
+       and the pointer's own write follows as before, so the order is the
+       final revision's
+   * - core reset
+     - the stage valids and slots reset to idle, so the gates close; the
+       macros are not reset (they never were), and the engine clears the
+       tables by writes after reset
+   * - scan shift
+     - ``scan_en`` high forces every gate open, so the macros see the clock as
+       in the final revision; they are on no chain
+   * - scan capture
+     - ``scan_en`` low, each gate follows its enable from the scanned
+       registers, as in function
+   * - latency and throughput
+     - unchanged: no register is added on a lookup's path
+
+The eight gates are the partition's first that do not pass the clock during
+reset (Clocks, resets and test). A macro has no reset, and every enable comes
+from registers with a synchronous reset, so the gates close after the first
+reset edge and the macros see no edge until the engine's first write. In a
+four-state simulation a gate's latch is unknown until the first edge with
+its enable known, as the enable itself was in the final revision.
+
+A gate's enable is timed at the gate's own clock pin, which sits up the tree
+from the macro's by the gate's delay, against the gate's setup. The tightest
+enable is level 24's, which comes from the level-16 row register through the
+way select (``s2_valid`` and ``level24_decides``) and had 107.6 ps of setup
+slack at the entry macro's ``ce_in`` in the final revision against the macro's
+50 ps setup. An RVT ICGx1 needs some 85 ps and a probe with the gate hung at
+the macro's place in the final tree left about 60 ps, so the revision takes
+its clock gates in LVT, as the speed grade does (``flow/grade_lp.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+     - final revision
+   * - chip enable into an SRAM gate (level 24, worst)
+     - 1,000 ps less 30 ps uncertainty, the gate's setup (about 47 ps LVT) and
+       its clock's lead over the macro's
+     - 107.6 ps slack at the macro against its 50 ps setup
+   * - hold at the macros' inputs at FF
+     - 8 ps uncertainty; the macro's clock now arrives through its gate
+     - 15.9 to 20.3 ps; a gate left where the final tree's leaf buffer stood
+       gave -50 to -55 ps on every input
+
+The tree builder balances each macro's clock through its gate, so the gate
+hangs about one gate delay above where the macro's leaf buffer stood and the
+macro's own arrival stays as before. Hold repair at FF then mends what is
+left, and the sign-off of the partition judges both windows.
+
+Budgets
+~~~~~~~
+
+The partition's update-bus and read-back budgets are set from the top's
+measured share of them (Budgets of the top, row column) with some 10% of
+margin, so that the partition's constraints and the top agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port group
+     - final revision
+     - top's measured share
+     - low-power revision
+   * - update bus in (``upd_*``)
+     - 200 ps outside
+     - 312 to 376 ps
+     - 420 ps outside
+   * - read-back out (``rbk_*``)
+     - 250 ps outside
+     - 479 to 579 ps
+     - 640 ps outside
+
+The update bus goes into the notice registers, their clock gate's enable and
+the ready decode, and the read-back leaves straight from its registers. In the
+final partition at SS these paths had 557 ps and 505 ps of slack against 200
+and 250 ps outside, so about 337 and 115 ps remain at 420 and 640 ps. The
+two-row derivative's pipe 1 took 602 ps of the read-back's cycle, which
+leaves that floorplan 6% of margin against the 640 ps. Every other budget, the uncertainties and the
+OCV are the final revision's. The constraints take the two budgets from the
+``lp`` row of ``constraints/grades.tcl``.
+
+The partition's abstract states ``SYMMETRY X``, so a chip may place it
+mirrored about the x axis, as the two-row derivative's south row does. A
+mirrored partition has its cluster pins on the south edge, so a chip that
+mirrors it must bring its clusters to that side, as the derivative does.

@@ -14,6 +14,22 @@ if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$level.lef
 }
 
+# A grade's settings may state the symmetry with which a chip may place the level (SYMMETRY after SIZE).
+if {$corner eq "slow" && [info exists grade_abstract_symmetry]} {
+  set file [open $::env(VIEWS)/$level.lef]
+  set lines [split [read $file] \n]
+  close $file
+  set at [lsearch -regexp $lines {^  SIZE [0-9.]+ BY [0-9.]+ ;$}]
+  if {$at < 0 || [lsearch -regexp $lines {^  SYMMETRY }] >= 0} {
+    error "abstract: the LEF has no single SIZE line to add SYMMETRY $grade_abstract_symmetry after"
+  }
+  set lines [linsert $lines $at+1 "  SYMMETRY $grade_abstract_symmetry ;"]
+  set file [open $::env(VIEWS)/$level.lef w]
+  puts -nonewline $file [join $lines \n]
+  close $file
+  puts "abstract: SYMMETRY $grade_abstract_symmetry"
+}
+
 # The chip's fabric may route on the M7 tracks that the level keeps free over its full height, so the
 # abstract obstructs M7 only between them, and not over the whole outline as a bloated layer would be.
 set block [ord::get_db_block]

@@ -53,7 +53,8 @@ set_output_delay {*}$outside -min 0 $cluster_out
 # In: its clock to output (75 ps, RVT at SS, derated), one BUFx4 on the strip (45 ps), the wire (10 ps)
 # and 30 ps between its clock and the partition's mean make 160 ps, so 200 ps outside.
 # Out: the wire and a buffer (55 ps), the merge with the bus from the east (two gates, 60 ps), setup (20 ps)
-# and the same 30 ps of clock make 165 ps, so 250 ps outside.
+# and the same 30 ps of clock make 165 ps, so 250 ps outside. The low-power revision's row of the grade table
+# takes the routed top's measured share of both instead, with margin.
 set update_in [get_ports upd_*]
 set readback_out [get_ports rbk_*]
 set_input_delay {*}$outside -max [dict get $grade_budgets partition_update_in] $update_in

@@ -1,0 +1,3 @@
+# lpm_top functional mode, low-power revision: the grade table's lp row
+set speed_grade lp
+source [file join [file dirname [info script]] .. func.sdc]
