@@ -59,6 +59,21 @@ lpm_pipe_final,setup_slack_ns,0.069915
 lpm_pipe_final,synth_cells,12379
 lpm_pipe_final,timed_endpoints,37963
 lpm_pipe_final,wire_length_um,207093
+lpm_pipe_lp,bench_lookups_lost_per_row,4.008
+lpm_pipe_lp,bench_lookups_per_cycle,4
+lpm_pipe_lp,bench_max_latency_cycles,10
+lpm_pipe_lp,cell_area_um2,3004.4
+lpm_pipe_lp,core_area_um2,13361.3
+lpm_pipe_lp,die_area_um2,13633.2
+lpm_pipe_lp,excepted_endpoints,0
+lpm_pipe_lp,exceptions,4
+lpm_pipe_lp,hold_slack_ns,0.010403
+lpm_pipe_lp,period_ns,1
+lpm_pipe_lp,power_mw,25.6376
+lpm_pipe_lp,setup_slack_ns,0.016392
+lpm_pipe_lp,synth_cells,12407
+lpm_pipe_lp,timed_endpoints,37995
+lpm_pipe_lp,wire_length_um,208631
 lpm_top,bench_lookups_lost_per_row,4.002
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_max_latency_cycles,8
@@ -134,3 +149,18 @@ lpm_top_final,setup_slack_ns,0.087042
 lpm_top_final,synth_cells,17859
 lpm_top_final,timed_endpoints,39105
 lpm_top_final,wire_length_um,270237
+lpm_top_lp,bench_lookups_lost_per_row,4.008
+lpm_top_lp,bench_lookups_per_cycle,4
+lpm_top_lp,bench_max_latency_cycles,10
+lpm_top_lp,cell_area_um2,3410.23
+lpm_top_lp,core_area_um2,76116.5
+lpm_top_lp,die_area_um2,76745.4
+lpm_top_lp,excepted_endpoints,2357
+lpm_top_lp,exceptions,5
+lpm_top_lp,hold_slack_ns,0.010279
+lpm_top_lp,period_ns,1
+lpm_top_lp,power_mw,118.333
+lpm_top_lp,setup_slack_ns,0.084664
+lpm_top_lp,synth_cells,17859
+lpm_top_lp,timed_endpoints,39105
+lpm_top_lp,wire_length_um,268679
