@@ -1655,3 +1655,54 @@ The partition's abstract states ``SYMMETRY X``, so a chip may place it
 mirrored about the x axis, as the two-row derivative's south row does. A
 mirrored partition has its cluster pins on the south edge, so a chip that
 mirrors it must bring its clusters to that side, as the derivative does.
+
+Results
+~~~~~~~
+
+The record runs of ``lpm_pipe_lp`` and ``lpm_top_lp`` (``runs/r24_low_power.rst``)
+give the partition 25.6 mW and the top 118.3 mW, 37.6% and 34.3% below the final
+revision, against goals of 37.0 and 162.0 mW.
+
+.. list-table:: Power before and after (mW, sign-off figures)
+   :header-rows: 1
+
+   * - part
+     - final revision
+     - low-power revision
+   * - partition: SRAMs by their Liberty
+     - 22.64
+     - 7.39 (tenant directory 1.81, level 16 1.84, level 24 2.20, level 32 1.54)
+   * - partition: SRAMs, fixed share
+     - 13.00
+     - 13.00
+   * - partition: clock tree and clock gates
+     - 1.64
+     - 1.45
+   * - partition: other standard cells
+     - 3.82
+     - 3.80
+   * - partition total
+     - 41.11
+     - 25.64
+   * - top: four partitions
+     - 164.42
+     - 102.55
+   * - top: its three SRAMs by their Liberty and fixed share
+     - 12.81
+     - 12.81
+   * - top: clock tree, clock gates and other cells
+     - 2.95
+     - 2.98
+   * - top total
+     - 180.18
+     - 118.33
+
+The SRAM gates saved 15.25 mW of Liberty power a partition against the 15.2 mW
+planned. The clock tree draws 0.20 mW less: it has 574 buffers against 670, but its
+registers sit 35 ps later (mean 244 ps at SS against 210 ps), because the
+builder balanced the macros through their gates. That later mean costs the
+partition's port paths into clock-gate enables, which count from it, and the
+worst path, ``rst_n`` into a group-table gate's enable, leaves the partition
++16.4 ps of setup at SS against the final revision's +69.9 ps. What remains is the fixed 13.0 mW, the macros'
+clock in the cycles they are enabled (6.3 mW) and their leakage (1.0 mW), so a
+further measure would have to stop macro reads that the lookup does not use.

@@ -513,3 +513,27 @@ on the south edge, a die over the goal) and on a limits file without the area
 goal, where it must not pass. The channel between the rows misses its 12 um
 (an open item, specification, Two-row derivative).
 
+
+Low-power revision
+------------------
+
+The low-power revision is judged by the final revision's bench and vectors as
+they are, on its own RTL (``build/lp/src``) and netlists. Its partition's
+coverage is 99.5% of lines and 99.0% of branches, and its mutants 29 of 30 at
+the partition and 25 of 30 at the top. One top survivor lies in the new logic:
+an SRAM gate's test enable inverted, which keeps the gate open in functional
+mode. The macro then sees edges with its chip enable low, which change
+nothing, so no bench can catch it, and it stays a listed miss.
+
+The claim that no port changes is checked by ``check-trace-lp``, which drives
+the final and the low-power partition with the same 9,200-cycle workload
+(``tests/cases/lp/trace_tb.sv``: a table clear, chunk fills ahead of their
+pivots under lookups, write and read-back slots under about 90% request load,
+slots with ``scan_en`` high, and a reset in mid-traffic) and compares the
+responses, read-back words and row registers in every cycle. It also counts
+each macro's clock edges, and fails on an edge with an unknown chip enable.
+The self test gives it a copy whose level-24 and level-32 low-entry gates take
+the high entries' enable, which it must fail at cycle 683. A gate whose test
+enable is wrong is outside its reach, as for the bench. ``make checks`` also
+runs the floorplan, scan-shift, four-state and flat-timing checks and
+``check_identity`` against the final revision on the low-power layout.

@@ -261,3 +261,14 @@ break. A figure the record does not give reads "not recorded".
      - as r16, r20 and r22
      - partitions PASS, every top OPEN on the mutant row, record passed everywhere; own checks 33 of 33;
        --release PASS at the four partitions, FAIL at the five tops on the mutant row; handoff 4 x 59 files
+   * - r24_low_power
+     - lpm_pipe_lp, lpm_top_lp
+     - sign-off (record)
+     - +16.4 (partition), +84.7 (top)
+     - 0
+     - +10.4 (partition), +10.3 (top)
+     - not recorded
+     - 0
+     - 3,004.4 (partition), 3,410.2 (top)
+     - partition PASS at 25.6 mW (goal 37.0), top 118.3 mW (goal 162.0) failing the mutants alone, 25 of 30,
+       pending row; the four earlier partitions signed off again with record passing

@@ -51,6 +51,12 @@ against a bar of 26, which `--release` does not let a pending row hold open.
 | `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, V5 and every layer above), `equiv` and `rtl` against the changed RTL |
 | `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 | `lpm_top_2x2` | top | two-row derivative | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row; the partition is `lpm_pipe_final`'s; own floorplan check open on the channel between the rows |
+| `lpm_pipe_lp` | partition | low-power | SIGNOFF PASS at 25.6 mW (goal 37.0 mW), record run of `runs/r24_low_power.rst`, working build |
+| `lpm_top_lp` | top | low-power | 118.3 mW (goal 162.0 mW); failed on the mutants alone, 25 of 30 (bar 26), now a pending `tool:` row; working build |
+
+The low-power revision's rows come from its record runs in the working build
+(`runs/r24_low_power.rst`), not yet from a clean `make signoff`. Release 1.5,
+which adds it, has not been made.
 
 The open item is the same at every top. The top's mutant draw holds a mutant
 of the short table's length compare that is equivalent (the compare is
@@ -97,6 +103,33 @@ builds only the top; `make checks` shows that every partition view it read is
 the final revision's file. The plan, the pin plan for the chip, the mirrored
 partition, the bus channel's count and the budgets are in the specification
 (Two-row derivative), the review in the design review (W1 to W8).
+
+### Low-power revision
+
+![low-power partition](doc/lpm_pipe_lp.png)
+
+The low-power partition with its clock gates highlighted, beside the eight
+SRAMs (the top is in `doc/lpm_top_lp.png`). The final revision's SRAMs drew
+their Liberty clock power on every edge, enabled or not, 21.5 mW of the
+partition's 41.1 mW. A clock gate ahead of each macro, enabled by its chip
+enable and with `scan_en` as test enable, brings the partition to 25.6 mW and
+the top to 118.3 mW, with the final revision's function, latency, outline,
+places and pins (`eco/lp_rtl.patch`, `make lp`). The partition's update-bus and
+read-back budgets are 420 and 640 ps outside, from the top's measured share,
+its clock gates are LVT, and its abstract states `SYMMETRY X`. The breakdown,
+plan and budgets are in the specification (Low-power revision), the review in
+the design review (L1 to L10).
+
+| power (mW) | final | low-power |
+|---|---|---|
+| partition SRAMs by Liberty | 22.64 | 7.39 |
+| partition SRAMs, fixed share | 13.00 | 13.00 |
+| partition clock tree and gates | 1.64 | 1.45 |
+| partition other cells | 3.82 | 3.80 |
+| partition | 41.11 | 25.64 |
+| top, four partitions | 164.42 | 102.55 |
+| top, its own | 15.76 | 15.78 |
+| top | 180.18 | 118.33 |
 
 ### Spare cells and the rehearsal
 
@@ -203,25 +236,25 @@ flat timing is `scripts/flat_timing` on the same final netlists (`make
 checks`). Figures through the SRAMs rest on their typical-only views and are estimates. The
 rehearsal's figures are in the table above.
 
-| target | specification | base | final | speed grade | two-row derivative |
-|---|---|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps | +118.1 ps (top), +85.3 ps flat |
-| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat | SS +23.0 / FF +9.4 ps (top), +22.2 / +11.0 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins | flat: setup +4,305 ps, hold +98.8 / +38.4 ps, slew 254.9 ps at 24,795 SE pins |
-| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) | 14.4 ps late (SS and FF, flat) |
-| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 |
-| latency | at most 10 cycles | 8 | 10 | 10 | 10 |
-| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 | 4.008 |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.63% VDD, 0.79% VSS (at the command buffer) |
-| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition | 180.3 mW in all |
-| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top | 3.5% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks | 532 of 3,171 tracks |
-| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed | the final partition |
-| outline | near 2:1 (the row), channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` | die 202.93 x 378.00 um (1:1.86), 76,708 um2; channels 18.90 um between the rows (over the 12 um limit, open) and 11.98 um within them |
-| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares | the final partition; 17,859 of the top's own; 462 spares at the top |
-| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision | as the final revision |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open |
+| target | specification | base | final | speed grade | two-row derivative | low-power |
+|---|---|---|---|---|---|---|
+| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps | +118.1 ps (top), +85.3 ps flat | +16.4 ps (partition), +84.7 ps (top), +69.8 ps flat |
+| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat | SS +23.0 / FF +9.4 ps (top), +22.2 / +11.0 ps flat | SS +34.6 / FF +10.4 ps (partition), +30.0 / +10.3 ps (top), +30.4 / +10.9 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins | flat: setup +4,305 ps, hold +98.8 / +38.4 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +3,780 ps, hold +132.9 / +60.3 ps, slew 272.9 ps at 24,827 SE pins |
+| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) | 14.4 ps late (SS and FF, flat) | 22.0 ps early (SS), 19.3 ps late (FF), flat |
+| throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 | 4.000 |
+| latency | at most 10 cycles | 8 | 10 | 10 | 10 | 10 |
+| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 | 4.008 | 4.008 |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.63% VDD, 0.79% VSS (at the command buffer) | partition 0.51%, top 0.52% (worst rail) |
+| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition | 180.3 mW in all | 118.3 mW in all, 25.6 mW a partition (goals 162.0 and 37.0) |
+| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top | 3.5% top | 3.1% partition, 4.5% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks | 532 of 3,171 tracks | 564 of 5,986 tracks |
+| partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed | the final partition | 55.5% with the spares and the eight gates |
+| outline | near 2:1 (the row), channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` | die 202.93 x 378.00 um (1:1.86), 76,708 um2; channels 18.90 um between the rows (over the 12 um limit, open) and 11.98 um within them | identical to the final revision, by `scripts/check_identity` |
+| scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares | the final partition; 17,859 of the top's own; 462 spares at the top | 12,407 per partition, 17,859 of the top's own; the same spares |
+| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision | as the final revision | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open | 29 / 18 (partition); 25 / 18 (top), open |
 
 ### Open items
 
@@ -248,14 +281,24 @@ rehearsal's figures are in the table above.
   (250 ps) budgets in both floorplans, up to 376 and 579 ps in the row and 359
   and 602 ps in the derivative. Both tops meet timing because the partition's
   own paths from those pins are short, so they are closed on the partition's
-  timing views and flat timing, not on these budgets (review W2).
-- The partition's abstract has no SYMMETRY statement; the derivative places
-  its south row MX by hand, and a chip flow that re-places the partitions must
-  allow it.
+  timing views and flat timing, not on these budgets (review W2). The low-power
+  partition is closed to 420 and 640 ps outside instead, the top's measured
+  share with margin.
+- The partition's abstract has no SYMMETRY statement in the base, final,
+  speed-grade and derivative views; the derivative places its south row MX by
+  hand. The low-power revision's abstract states `SYMMETRY X`.
+- The low-power partition keeps +16.4 ps of setup at SS against +69.9 ps in
+  the final revision: its registers' clock arrives 35 ps later, and the reset
+  port's path into a group-table clock gate's enable counts from that mean
+  (record r24). Its top's mutant draw has a survivor in the new logic (an SRAM
+  gate's test enable inverted, which changes power only), listed in the
+  pending row. Its gated SRAMs are judged by the typical-only fakeram Liberty.
+- Release 1.5 (a clean `make signoff` with the low-power revision, the
+  `--release` runs and `make handoff` with five view sets) has not been made.
 - The top's spare grid leaves the derivative's channel and the row's south
   strip without a small cluster, so some bus cells lie up to 139 um (292 um in
   the row) from a spare (review W5).
-- `make handoff` ships the base, final, speed-grade and derivative view sets;
+- `make handoff` ships the base, final, speed-grade, derivative and low-power view sets (the last not yet made);
   it takes no change from `build/ECO`.
 - The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps):
   the repair on global routes sized the update engine's cone toward its 10 ps
@@ -279,8 +322,8 @@ The test command, which CI runs through `.ci/run`:
 `make` rebuilds both levels of the three revisions from the RTL to GDS, with
 the top's LEF and Liberty, and the derivative's top; `make fast` builds the
 speed grade alone, `make derivative` the two-row derivative's top on the final
-partition, and `make eco` the rehearsal on the final revision. `make signoff`
-builds the three revisions, the rehearsal and the derivative, signs them off
+partition, `make lp` the low-power revision, and `make eco` the rehearsal on the final revision. `make signoff`
+builds the three revisions, the rehearsal, the derivative and the low-power revision, signs them off
 side by side (each partition before its tops), and runs the project's own
 checks (`make checks`: the
 floorplan check on every final DEF and the top's LEF, with the SLVT share and
@@ -290,9 +333,10 @@ against the top's, the proof of the short table's equivalent mutant,
 `scripts/check_identity` between the revisions, between the final revision
 and the speed grade and between the final and the rehearsal top, the check
 that the derivative read the final partition's views, and the ECO stage's
-refusal of a patch that the spares can't serve); it prints every
+refusal of a patch that the spares can't serve, and the low-power partition
+compared with the final one cycle by cycle); it prints every
 verdict, each build as a step of its own, and fails at the end if any step
-failed. `make handoff` then writes the four view sets (see the integration
+failed. `make handoff` then writes the five view sets (see the integration
 notes). `make record` renews `runs/signoff.csv`, each partition before its
 tops, and records a top only once its partition's run has passed.
 `make model` runs the Murphi models of the update protocol (outside CI).
@@ -311,9 +355,9 @@ signed off.
 |---|---|
 | `rtl/` | SystemVerilog: `lib/` wrappers and the shared package, `pipe/` the partition, `top/` the top, `models/` behavioural models of the macros |
 | `tb/` | the self-checking top-level testbench |
-| `eco/` | the final revision's RTL and bench, as patches on the base; the rehearsal's RTL and bench patches on the final revision and its netlist patch script |
+| `eco/` | the final revision's RTL and bench, as patches on the base; the rehearsal's RTL and bench patches on the final revision and its netlist patch script; the low-power revision's RTL patch on the final revision |
 | `model/` | the reference model, its vector generator and the Murphi models |
-| `constraints/` | SDC by level and mode, the speed grade's in `LEVEL/fast`, and the table of each grade's period and budgets |
+| `constraints/` | SDC by level and mode, the speed grade's in `LEVEL/fast` and the low-power revision's in `LEVEL/lp`, and the table of each grade's period and budgets |
 | `flow/` | the layout scripts, one per stage; the derivative's top in `flow/lpm_top_2x2` |
 | `tools/` | the make include, synthesis script and notes on the tools |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
