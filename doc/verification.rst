@@ -515,7 +515,7 @@ goal, where it must not pass. The channel between the rows misses its 12 um
 
 
 Low-power revision
-------------------
+~~~~~~~~~~~~~~~~~~
 
 The low-power revision is judged by the final revision's bench and vectors as
 they are, on its own RTL (``build/lp/src``) and netlists. Its partition's
