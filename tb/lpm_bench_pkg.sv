@@ -555,9 +555,9 @@ package lpm_bench_pkg;
         bench_error("an AXI ready or valid output is unknown");
         return;
       end
-      if (axi_pin_low && edge_now >= axi_fall_edge + 8 &&
-          (vif.s_axi_awready || vif.s_axi_wready || vif.s_axi_arready || vif.s_axi_bvalid || vif.s_axi_rvalid))
-        bench_error("AXI ready or valid high during the AXI reset");
+      if (axi_pin_low && (vif.s_axi_bvalid || vif.s_axi_rvalid ||
+          (edge_now >= axi_fall_edge + 8 && (vif.s_axi_awready || vif.s_axi_wready || vif.s_axi_arready))))
+        bench_error("AXI response valid high while axi_rst_n is low, or ready high during the AXI reset");
       if (axi_pin_low) begin
         writes_open = 0;
         reads_open = 0;
