@@ -46,7 +46,10 @@ Resets
 
 ``rst_n`` and ``axi_rst_n`` may be asserted and released at any time, as the
 block synchronizes both edges itself. Each low pulse must last at least four
-cycles of its own clock. After ``rst_n`` is released, the table clear takes
+cycles of its own clock. ``s_axi_bvalid`` and ``s_axi_rvalid`` follow the
+fall of ``axi_rst_n`` through logic alone, a path that the functional
+constraints leave untimed, since it has no clock; the pin's rise cannot
+change them (the interface document, Resets). After ``rst_n`` is released, the table clear takes
 about 260 cycles, during which the request ready outputs stay low and the AXI
 port takes no write. ``test_mode`` must be 0 in mission mode, because it
 bypasses the reset synchronizers.

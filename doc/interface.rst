@@ -396,9 +396,10 @@ field names a one-word command pushes word 0, and one that names a two-word
 command only holds it. A write to CMD1_HI pushes words 0 and 1 when CMD0_HI
 names a two-word command, and returns SLVERR otherwise. A push that finds fewer
 free rows than the command needs returns SLVERR, pushes nothing and leaves the
-holding registers as they are. The write response of a push is returned after
-the command is in the buffer, so a STATUS read issued after that response
-counts it.
+holding registers as they are. A push's last row and its commit enter the
+buffer at the edge after the handshake, the first edge at which the master can
+take the write response, so a STATUS read issued after that response counts
+it.
 
 While a core reset or the table clear after it is in progress, the slave takes
 no write (``s_axi_awready`` and ``s_axi_wready`` stay low), and reads still
@@ -430,10 +431,15 @@ Resets
        AXI slave keeps answering reads, and takes no write until the clear has
        ended.
    * - AXI reset alone
-     - The slave drops any transaction in progress and any half-written command
-       (the holding registers read 0). Commands already pushed stay in the buffer
-       and execute, and lookups go on. While the reset lasts, the slave's ready
-       and valid outputs are low.
+     - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the pin's fall on.
+       Counting the first ``axi_clk`` edge that samples ``axi_rst_n`` low as
+       edge 1, the ready outputs are low from edge 2 on, and at edge 3 the slave
+       is cleared: a transaction in progress is dropped with its response,
+       ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` read OKAY and 0, and
+       a half-written command is dropped (the holding registers read 0). A push
+       is recorded whole or not at all, even where its valids fall at the edge
+       at which its ready is high. Commands already pushed stay in the buffer
+       and execute, and lookups go on.
    * - both together
      - as a core reset, and the slave starts from reset
 

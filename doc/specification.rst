@@ -121,7 +121,15 @@ Updates
 
 A command is one or two 64-bit words. The last AXI4-Lite write of a command
 pushes it into the command buffer, a fakeregfile_128x64 whose write port runs
-on ``axi_clk`` and read port on ``clk``. The update engine runs on ``clk``,
+on ``axi_clk`` and read port on ``clk``. An AXI master may be reset at any
+time and then drops its valids at once, inside the setup window of any edge.
+The slave's write ready is therefore high for one cycle, and one register
+(``write_taken_q``) takes the write at that edge; the response valid, the
+holding registers and a push's last row and commit all follow from it in the
+next cycle, and the command buffer's free rows count the commit at the edge
+that makes it. A write is so recorded whole or not at all. The master's pins
+reach the slave's registers alone, which the AXI reset clears before anything
+else sees them (own check ``reset_cones``). The update engine runs on ``clk``,
 takes one command at a time, and checks every resource the command needs
 before its first write, so that a refused command changes nothing.
 
@@ -207,7 +215,9 @@ the same 20 ps as a limit on the chip's clock tree. The top's tree balances the
 
 ``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Each is
 sampled by two plain flip-flops in its own domain, so both edges of the reset
-are synchronous and no register sees the raw pin. Registers use the
+are synchronous and no register sees the raw pin. The AXI slave's response
+valids also take ``axi_rst_n`` itself, so that they are low from the pin's
+fall on. Registers use the
 synchronized reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset. A reset pulse must last four cycles of its clock. The
 interface document gives what each reset does alone. Clock gates pass the

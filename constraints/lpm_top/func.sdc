@@ -79,6 +79,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$axi_outside -max [dict get $grade_budgets axi] [get_ports axi_rst_n]
 set_input_delay {*}$axi_outside -min 0 [get_ports axi_rst_n]
 
+# The response valids are masked by the AXI reset pin itself, so that they fall with it at any time, as an
+# asynchronous reset asks; the fall has no edge to be timed against. The pin's rise changes neither output:
+# the same AND takes the synchronized reset, which with test_mode at 0 is the second stage of the
+# synchronizer, the pin as it was two axi_clk edges before. The interface asks for the pin to stay low for at
+# least four axi_clk cycles, so the synchronized reset is low when the pin rises and for two edges after.
+set_false_path -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]
+
 # test
 # Scan carries no data in this mode. Chain 31 runs on axi_clk, so its ports count against that clock.
 set core_scan_in {}

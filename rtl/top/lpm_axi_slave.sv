@@ -1,13 +1,16 @@
 // AXI4-Lite slave with the status, error, ID and command holding registers.
 // Every ready and valid is registered, so a write or read is first seen,
-// decoded and checked, and its ready rises in the next axi_clk cycle. A push
-// writes its rows into the command buffer and commits them at the handshake,
-// and a two-word push writes word 0 one cycle before its ready rises.
+// decoded and checked, and its ready rises in the next axi_clk cycle. A write
+// ready is high for one cycle, and one register, write_taken_q, takes the
+// write at that edge; the response valid, the holding registers and a push's
+// rows and commit all follow from it, so a write is recorded whole or not at
+// all. A two-word push writes word 0 one cycle before its ready rises.
 module lpm_axi_slave
   import lpm_pkg::*;
 (
   input  logic        axi_clk,
   input  logic        axi_rst_n,
+  input  logic        axi_rst_pin_n,
   input  logic        core_rst_n,
   input  logic        scan_en,
 
@@ -60,6 +63,7 @@ module lpm_axi_slave
 
   write_state_t write_state;
   logic        write_ready_q;
+  logic        write_taken_q;
   logic        bvalid_q;
   logic        bresp_error_q;
   logic        read_ready_q;
@@ -88,30 +92,45 @@ module lpm_axi_slave
   assign core_clearing = core_in_reset | engine_clearing;
 
   // handshakes
-  // The ready and valid outputs are masked by the synchronized reset so that
-  // they fall in the first cycle of an AXI reset, one edge before the
-  // registers behind them are cleared.
+  // The ready outputs are masked by the synchronized reset, so that they
+  // fall in the first cycle of an AXI reset, one edge before the registers
+  // behind them are cleared. The response valids are masked by the pin as
+  // well, so that they are low from the pin's fall on.
+  logic response_waiting;
+
+  assign response_waiting = write_taken_q | bvalid_q;
+
   assign s_axi_awready = write_ready_q & axi_rst_n;
   assign s_axi_wready = write_ready_q & axi_rst_n;
-  assign s_axi_bvalid = bvalid_q & axi_rst_n;
+  assign s_axi_bvalid = response_waiting & axi_rst_n & axi_rst_pin_n;
   assign s_axi_bresp = bresp_error_q ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_arready = read_ready_q & axi_rst_n;
-  assign s_axi_rvalid = rvalid_q & axi_rst_n;
+  assign s_axi_rvalid = rvalid_q & axi_rst_n & axi_rst_pin_n;
   assign s_axi_rresp = rresp_error_q ? RESP_SLVERR : RESP_OKAY;
   assign s_axi_rdata = rdata_q;
 
-  logic write_handshake;
   logic read_handshake;
 
-  assign write_handshake = s_axi_awready & s_axi_awvalid & s_axi_wvalid;
   assign read_handshake = s_axi_arready & s_axi_arvalid;
 
+  // The master may drop its valids at any time with an asynchronous AXI
+  // reset, so they may fall inside the setup window of the edge at which the
+  // write ready is high. They therefore reach one register at that edge,
+  // write_taken_q, and nothing that records the write samples them: the
+  // ready falls after its one cycle whatever the valids do, and the response,
+  // the holding registers and a push's rows and commit all follow from
+  // write_taken_q. Outside a reset a valid stays high until its handshake, so
+  // the ready's one cycle always takes the write.
+  //
   // A core reset can start while the ready is already high, because the
   // ready is registered and the core reset arrives on clk. Such a write
-  // changes nothing and answers SLVERR.
+  // changes nothing and answers SLVERR; the answer is judged at the edge at
+  // which the write is taken, from registers alone.
+  logic write_refused;
   logic write_accept;
 
-  assign write_accept = write_handshake & ~write_error_q & ~core_clearing;
+  assign write_refused = write_error_q | core_clearing;
+  assign write_accept = write_taken_q & ~bresp_error_q;
 
   // write decode
   logic write_start;
@@ -125,7 +144,7 @@ module lpm_axi_slave
   logic rows_short;
   logic write_error;
 
-  assign write_start = (write_state == WRITE_IDLE) & s_axi_awvalid & s_axi_wvalid & ~bvalid_q & ~core_clearing;
+  assign write_start = (write_state == WRITE_IDLE) & s_axi_awvalid & s_axi_wvalid & ~response_waiting & ~core_clearing;
 
   assign to_cmd0_hi = s_axi_awaddr == REG_CMD0_HI;
   assign to_cmd1_hi = s_axi_awaddr == REG_CMD1_HI;
@@ -166,12 +185,19 @@ module lpm_axi_slave
           end
         end
         default: begin
-          if (write_handshake) begin
-            write_state <= WRITE_IDLE;
-            write_ready_q <= 1'b0;
-          end
+          write_state <= WRITE_IDLE;
+          write_ready_q <= 1'b0;
         end
       endcase
+    end
+  end
+
+  // the one register that takes the write handshake
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
+      write_taken_q <= 1'b0;
+    end else begin
+      write_taken_q <= write_ready_q & s_axi_awvalid & s_axi_wvalid;
     end
   end
 
@@ -190,15 +216,22 @@ module lpm_axi_slave
   end
 
   // write response
+  // The response valid is write_taken_q in the cycle after the handshake and
+  // bvalid_q from then on until s_axi_bready. The response itself is loaded
+  // at the handshake edge from registers, whether or not the write is taken.
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n) begin
       bvalid_q <= 1'b0;
+    end else begin
+      bvalid_q <= response_waiting & ~s_axi_bready;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (!axi_rst_n) begin
       bresp_error_q <= 1'b0;
-    end else if (write_handshake) begin
-      bvalid_q <= 1'b1;
-      bresp_error_q <= ~write_accept;
-    end else if (s_axi_bready) begin
-      bvalid_q <= 1'b0;
+    end else if (write_ready_q) begin
+      bresp_error_q <= write_refused;
     end
   end
 
@@ -256,13 +289,13 @@ module lpm_axi_slave
 
   // rows to the command buffer
   // Word 0 of a two-word command goes in while the ready is still low, and
-  // the last row and the commit go with the handshake.
+  // the last row and the commit go in the cycle after the handshake.
   logic pushing;
 
   assign pushing = write_accept & (push_one_q | push_two_q);
 
   assign row_write = pushing | (write_state == WRITE_ROW0);
-  assign row_offset = push_two_q & (write_state == WRITE_READY);
+  assign row_offset = push_two_q & write_taken_q;
   assign row_commit = pushing;
   assign row_commit_two = push_two_q;
 

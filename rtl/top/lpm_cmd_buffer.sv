@@ -30,12 +30,17 @@ module lpm_cmd_buffer (
 
   // write pointer
   // The write pointer takes the core reset, which is a clk register, as an
-  // ordinary timed path. The AXI reset does not reach it.
+  // ordinary timed path. The AXI reset does not reach it, and the slave's
+  // row signals come from its registers alone.
+  logic [7:0] write_pointer_next;
+
+  assign write_pointer_next = row_commit ? write_pointer + (row_commit_two ? 8'd2 : 8'd1) : write_pointer;
+
   always_ff @(posedge axi_clk) begin
     if (!core_rst_n) begin
       write_pointer <= 8'd0;
-    end else if (row_commit) begin
-      write_pointer <= write_pointer + (row_commit_two ? 8'd2 : 8'd1);
+    end else begin
+      write_pointer <= write_pointer_next;
     end
   end
 
@@ -44,14 +49,16 @@ module lpm_cmd_buffer (
   // Each side copies the other's pointer into a register of its own before
   // any arithmetic, so the paths between the clocks are plain register
   // copies. A copy only lags, which makes the count and the free rows
-  // cautious, never optimistic.
+  // cautious, never optimistic. The free rows count a commit at the edge
+  // that makes it, so a write offered in the cycle after a push's commit
+  // is judged by the rows that the push left.
   always_ff @(posedge axi_clk) begin
     if (!core_rst_n) begin
       read_pointer_seen <= 8'd0;
       free_rows <= 8'd128;
     end else begin
       read_pointer_seen <= read_pointer;
-      free_rows <= 8'd128 - write_pointer + read_pointer_seen;
+      free_rows <= 8'd128 - write_pointer_next + read_pointer_seen;
     end
   end
 

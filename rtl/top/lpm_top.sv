@@ -401,6 +401,7 @@ module lpm_top (
   lpm_axi_slave u_axi (
     .axi_clk         (axi_clk),
     .axi_rst_n       (axi_rst_sync_n),
+    .axi_rst_pin_n   (axi_rst_n),
     .core_rst_n      (core_rst_n),
     .scan_en         (scan_en),
     .s_axi_awvalid   (s_axi_awvalid),
