@@ -342,17 +342,18 @@ signoff:
 # outline, placements and pins
 CHECKS := $(BUILD)/checks
 REVISION_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
-	check-four-state-netlist check-flat-timing check-mutant-proof
+	check-four-state-netlist check-flat-timing check-mutant-proof check-reset-cones
 # The low-power revision has RTL of its own, but its short table is the final revision's, whose equivalent
 # mutant check-mutant-proof-final proves.
 LP_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-rtl \
-	check-four-state-netlist check-flat-timing
+	check-four-state-netlist check-flat-timing check-reset-cones
 # The speed grade has the final revision's RTL, so its own checks are those of its layout.
 GRADE_CHECKS := check-floorplan-pipe check-floorplan-top check-scan-pipe check-scan-top check-four-state-netlist \
-	check-flat-timing
+	check-flat-timing check-reset-cones
 CHECK_STEPS := $(REVISION_CHECKS) $(addsuffix -final,$(REVISION_CHECKS)) check-identity check-identity-$(ECO) \
 	check-scan-pipe-$(ECO) check-flat-timing-$(ECO) check-eco-refusal $(addsuffix -fast,$(GRADE_CHECKS)) check-identity-fast \
 	check-floorplan-top-2x2 check-scan-top-2x2 check-four-state-netlist-2x2 check-flat-timing-2x2 check-views-2x2 \
+	check-reset-cones-2x2 \
 	$(addsuffix -lp,$(LP_CHECKS)) check-identity-lp check-trace-lp
 .PHONY: checks $(CHECK_STEPS)
 
@@ -399,6 +400,12 @@ check-mutant-proof$(1): $(if $(1),final-src)
 	tools/mutant_proof.sh --build $(CHECKS)/mutant_proof$(1) $(if $(1),--sources $(FINAL_SRC)) \
 		tests/cases/checks/short_table_length_bit0.patch
 
+# The AXI master's pins, which its reset may move at any time, reach the slave's registers alone: whatever
+# outlives an AXI reset takes a write from the slave's registers, never from the pins through logic.
+check-reset-cones$(1): $(3)
+	scripts/reset_cones --top lpm_top --netlist $(2)/lpm_top/6_final.v --netlist $(2)/lpm_pipe/6_final.v \
+		--pins 's_axi_.*' --inside u_axi.
+
 check-flat-timing$(1): $(3)
 	scripts/flat_timing --sta "$(LAYOUT)" --top-netlist $(2)/lpm_top/6_final.v --partition-netlist $(2)/lpm_pipe/6_final.v \
 		--top-spef $(2)/lpm_top/6_final.spef --partition-spef $(2)/lpm_pipe/6_final.spef --build $(CHECKS)/flat_timing$(1) \
@@ -425,6 +432,10 @@ check-scan-top-2x2: derivative
 check-four-state-netlist-2x2: derivative
 	scripts/four_state --design designs/lpm_top_2x2.json --netlist $(DERIV)/lpm_top/6_final.v \
 		--netlist $(FINAL)/lpm_pipe/6_final.v --simulator "$(SIMULATE)" --build $(CHECKS)/four_state_netlist_2x2
+
+check-reset-cones-2x2: derivative
+	scripts/reset_cones --top lpm_top --netlist $(DERIV)/lpm_top/6_final.v --netlist $(FINAL)/lpm_pipe/6_final.v \
+		--pins 's_axi_.*' --inside u_axi.
 
 # Flat timing reads netlists and parasitics only. The partition's parasitics hold for either orientation, and
 # the top's own hold its wires to the mirrored pins.
@@ -484,14 +495,16 @@ check-identity-fast: final-top fast-top
 		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(FAST)/lpm_pipe/views/lpm_pipe.lef \
 		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(FAST)/lpm_top/views/lpm_top.lef
 
-# the low-power revision drops in for the final revision: the same outline, partition places and pins
+# the low-power revision drops in for the final revision: the same outline, partition places and pins; its
+# partition's abstract alone states SYMMETRY X
 check-identity-lp: final-top lp-top
 	$(FINAL_MAKE) $(FINAL)/lpm_top/views/lpm_top.lef
 	$(LP_MAKE) $(LP)/lpm_top/views/lpm_top.lef
 	scripts/check_identity --base-top $(FINAL)/lpm_top/6_final.def --final-top $(LP)/lpm_top/6_final.def \
 		--base-partition $(FINAL)/lpm_pipe/6_final.def --final-partition $(LP)/lpm_pipe/6_final.def \
 		--base-lef $(FINAL)/lpm_pipe/views/lpm_pipe.lef --final-lef $(LP)/lpm_pipe/views/lpm_pipe.lef \
-		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(LP)/lpm_top/views/lpm_top.lef
+		--base-top-lef $(FINAL)/lpm_top/views/lpm_top.lef --final-top-lef $(LP)/lpm_top/views/lpm_top.lef \
+		--final-partition-symmetry X
 
 # the low-power revision against the final revision, cycle by cycle at the pipe's ports and row registers
 check-trace-lp: lp-src final-src

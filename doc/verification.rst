@@ -305,11 +305,23 @@ by ``scripts/self_test``.
    * - ``scripts/check_identity``
      - the two revisions against each other: die and rows of both levels, the
        place and orientation of each partition, every pin of ``lpm_top`` and of
-       ``lpm_pipe`` (direction, use, layer, rectangle and edge), and the
-       partition abstract's size, origin and pins
+       ``lpm_pipe`` (direction, use, layer, rectangle and edge), the
+       partition abstract's size, origin, SYMMETRY statement and pins, and the
+       top abstract's size, origin and pins. A top abstract may state no
+       SYMMETRY in any revision, and a partition abstract's SYMMETRY must be
+       the other revision's unless the difference is declared
+       (``--final-partition-symmetry``, the low-power revision's ``X``)
+   * - ``scripts/reset_cones``
+     - the top's routed netlist, walked from every ``s_axi_*`` input through
+       combinational cells to each flip-flop, clock gate, macro or partition
+       that it reaches: all must lie in the AXI slave (``u_axi``), whose
+       registers the AXI reset clears, so that nothing that outlives an AXI
+       reset (the command buffer's write pointer and rows, the engine) takes a
+       pin that the master's reset may move inside an edge's setup window. It
+       lists the slave's registers that each pin reaches
 
-``make checks`` runs every script on both revisions, seventeen steps in all
-with the identity check between them. The floorplan check holds the final revision's
+``make checks`` runs them on every revision's levels and the derivative's top,
+47 steps in all, with the identity checks between the revisions. The floorplan check holds the final revision's
 partition to a starting utilization of 49 to 59%, about 54% in the base outline.
 
 Shift mode leaves ``scan_en`` free, so the sign-off command's timing and flat
