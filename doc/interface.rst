@@ -293,7 +293,7 @@ Command rules
   row and cause of the first refusal.
 * A route of key length 17 to 32 whose every entry is held by longer routes of
   its level leaves no trace in the engine's tables. Its add is accepted and
-  changes no row, and its delete is refused with cause 7 and changes nothing.
+  writes no row, and its delete is refused with cause 7 and changes nothing.
   Deleting the longer routes with it named as their cover brings it back into
   the entries. Lookups are the same either way.
 * Each route of key length 16 or more and each short route takes resources as
@@ -331,9 +331,9 @@ fills a chunk before it writes the pointer to it, and releases a chunk only
 after its parent is rewritten, so a lookup taken while a command executes
 returns the result of the tables either before or after that command. Lookups
 taken in different pipes in the same cycle may differ during a command, because
-the slots reach the pipes up to four cycles apart. Once ``STATUS.busy`` reads
-0, every lookup taken afterwards returns the result of all commands pushed so
-far.
+the slots reach the pipes up to four cycles apart. Once a STATUS read returns
+busy 0, every lookup taken after its data is returned sees every command whose
+write response came before the read was taken.
 
 AXI4-Lite registers
 -------------------
@@ -344,12 +344,15 @@ waiting, and ``s_axi_awready`` and ``s_axi_wready`` then rise together for that
 one cycle. ``s_axi_bvalid`` follows in the next cycle and stays high until
 ``s_axi_bready``. A read is taken when ``s_axi_arvalid`` is high and no read
 response is waiting. ``s_axi_rvalid`` follows in the next cycle and stays high
-until ``s_axi_rready``. While ``s_axi_bvalid`` is low, ``s_axi_bresp`` keeps
+until ``s_axi_rready``. ``s_axi_arready`` is a register too: it rises for one
+cycle in the cycle after a read is offered with no read response waiting.
+While ``s_axi_bvalid`` is low, ``s_axi_bresp`` keeps
 the last write response, and while ``s_axi_rvalid`` is low, ``s_axi_rresp`` and
 ``s_axi_rdata`` keep the last read response. After an AXI reset they read OKAY
 and zero until the next response. Reads and writes are independent of each other. A write
 with ``s_axi_wstrb`` other than 4'hF, a write to a read-only register and any
-access to an unmapped address return SLVERR (2'b10) and change nothing.
+access to an unmapped address return SLVERR (2'b10) and change nothing. A read
+answered with SLVERR returns data 0.
 
 .. list-table::
    :header-rows: 1
@@ -362,8 +365,9 @@ access to an unmapped address return SLVERR (2'b10) and change nothing.
      - STATUS
      - RO
      - [7:0] free rows of the command buffer (0 to 128), [8] busy: a command is
-       waiting or executing, [9] clearing: a core reset or the table clear is in
-       progress
+       waiting or executing, or a core reset or the table clear is in progress,
+       [9] clearing: a core reset or the table clear is in progress, [31:10]
+       read 0
    * - 0x004
      - ERROR
      - RO
@@ -403,13 +407,15 @@ it.
 
 While a core reset or the table clear after it is in progress, the slave takes
 no write (``s_axi_awready`` and ``s_axi_wready`` stay low), and reads still
-work. The ready outputs are registers, so a write whose ready had already risen
-when the core reset began is taken in the first ``axi_clk`` cycle of the reset,
-answered with SLVERR, and changes nothing.
+work. The ready outputs are registers. Counting the first edge that samples
+``rst_n`` low as edge 1, a write taken at edge 1 or 2 of a core reset is
+answered as usual, and a command that it pushes is emptied from the buffer
+with the rest. A write taken from edge 3 on is answered with SLVERR and changes
+nothing.
 
 The slave takes a write at most every third ``axi_clk`` cycle, and a push of a
-two-word command holds its ready one cycle longer while the first row is
-written. Offsets must match exactly: an address with bit 1 or bit 0 set is
+two-word command raises its ready one cycle later, after the first row is
+written; the ready is high for one cycle as for any write. Offsets must match exactly: an address with bit 1 or bit 0 set is
 unmapped.
 
 Resets
@@ -424,12 +430,15 @@ Resets
      - Responses due at edge 3 or earlier are still delivered, and requests
        taken up to edge 3 whose responses fall due later get none. The pipes hold
        ``cN_req_ready`` low and clear the short-prefix tables. The engine stops,
-       the command buffer is emptied and a half-written command is dropped. After
+       the command buffer is emptied and a half-written command is dropped (the
+       holding registers read 0). After
        the reset ends, the engine clears the tenant directory, level 16 and both
        bitmaps in 256 write slots, and each pipe's ready rises once the last of
        them has passed it. Every lookup then misses until routes are written. The
        AXI slave keeps answering reads, and takes no write until the clear has
-       ended.
+       ended: counting from the first edge that samples ``rst_n`` high as edge
+       1, STATUS.clearing reads 0 in a read taken at edge 260 or later, and the
+       slave takes its first write at the first ``axi_clk`` edge from edge 262.
    * - AXI reset alone
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the pin's fall on.
        Counting the first ``axi_clk`` edge that samples ``axi_rst_n`` low as
@@ -438,7 +447,8 @@ Resets
        ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` read OKAY and 0, and
        a half-written command is dropped (the holding registers read 0). A push
        is recorded whole or not at all, even where its valids fall at the edge
-       at which its ready is high. Commands already pushed stay in the buffer
+       at which its ready is high, and a push whose write was taken executes
+       even where the reset drops its write response. Commands already pushed stay in the buffer
        and execute, and lookups go on.
    * - both together
      - as a core reset, and the slave starts from reset
@@ -550,7 +560,10 @@ data to it.
 
 A slot with a write target is a write slot. Every pipe drops its request ready
 for one cycle for it, and the slot then moves down the pipe like a lookup, so
-it writes each table at that table's own stage. A lookup therefore sees exactly
+it writes each table at that table's own stage. A command sends a write slot
+for every row that it writes, also where the row keeps its value. Only a
+command that writes no row (a refused one, or a route hidden by longer routes)
+sends none. A lookup therefore sees exactly
 the writes that entered its pipe before it, and a read sees every earlier
 write. The bitmap write of a slot goes to the bitmap of its entry table (target
 3 or 4) and is ignored for other targets.
@@ -903,8 +916,8 @@ old base and size, and requests taken after it use the new base and size
 together. A lookup never uses the base of one group set with the size of
 another. The pipes take the slot up to four cycles apart, so lookups taken in
 different pipes in the same cycle may use different versions of a group. Once
-``STATUS.busy`` reads 0, every lookup taken afterwards uses every group set
-pushed so far.
+a STATUS read returns busy 0, every lookup taken after its data is returned
+uses every group set whose write response came before the read was taken.
 
 A group route add sends the same slots as a route add of the same key length,
 and the ordering rules of the base revision hold for it.

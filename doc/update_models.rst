@@ -238,7 +238,7 @@ chunks in use (level 32 before level 24), and rewrites the level-16 way last.
 A chunk is released by the slot that rewrites its parent. A pivot entry's
 bitmap code is written as 0, since it is never read. A route that is hidden
 under longer routes at every entry (deleting the /16 while a level-24 route
-covers the whole chunk) changes no row, and its command sends no slot.
+covers the whole chunk) writes no row, and its command sends no slot.
 
 The parent rewrite of a release must reach every pipe before any fill of the
 same chunk. The engine meets this without extra logic, since it takes one
@@ -414,7 +414,7 @@ of a read and are not a rule for the engine.
 
 Ready rises at the edge that moves the clear's last slot from the notice
 register into S0, so the first request can be taken at the next edge, one stage
-behind that slot. A command that changes no row sends no slot and drops no
+behind that slot. A command that writes no row sends no slot and drops no
 ready.
 
 What the models leave out

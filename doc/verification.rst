@@ -163,8 +163,10 @@ pipes, and divides them by the fewest that any one pipe lost. Every write slot
 costs each pipe exactly one lookup, so that divisor stands for the number of
 write slots, and a read slot that lands on a busy pipe adds one to the sum. The
 requirement allows one cycle in every pipe for each row written, which is 4 for
-the engine, and one more in one pipe for each partial row read while every pipe
-is busy.
+the engine, and nothing more. A partial row changed while every pipe is busy
+costs one lookup more in one pipe (the specification, Slots), so the figure
+above 4 (4.002 in the base, 4.008 in the final revision) is a miss of the
+requirement.
 
 Mutants
 ~~~~~~~

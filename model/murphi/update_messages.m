@@ -411,7 +411,7 @@ ruleset route: route_t; add: boolean; chunk24: chunk_t; chunk32: chunk_t do
     position := next_used(0);
     have_data := false;
 
-    -- A route hidden under longer ones at every entry changes no row, so the
+    -- A route hidden under longer ones at every entry writes no row, so the
     -- command ends without a slot.
     if position = POSITIONS then finish_command(); endif;
   end;

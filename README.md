@@ -244,7 +244,7 @@ rehearsal's figures are in the table above.
 | partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) | 14.4 ps late (SS and FF, flat) | 22.0 ps early (SS), 19.3 ps late (FF), flat |
 | throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 | 4.000 |
 | latency | at most 10 cycles | 8 | 10 | 10 | 10 | 10 |
-| lookups lost per row written | 1 per pipe, 4 per engine | 4.002 | 4.008 | 4.008 | 4.008 | 4.008 |
+| lookups lost per row written | 1 per pipe, 4 per engine | 4.002, missed: one lookup more for each partial row changed under full load | 4.008, missed as in the base | 4.008, missed | 4.008, missed | 4.008, missed |
 | static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.63% VDD, 0.79% VSS (at the command buffer) | partition 0.51%, top 0.52% (worst rail) |
 | power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition | 180.3 mW in all | 118.3 mW in all, 25.6 mW a partition (goals 162.0 and 37.0) |
 | SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top | 3.5% top | 3.1% partition, 4.5% top |
@@ -307,6 +307,10 @@ rehearsal's figures are in the table above.
 - The top's worst `axi_clk` path at the speed grade runs through a copy of the
   reset's test bypass that the false path does not name (review V5); it is
   timed though false, so that figure is pessimistic.
+- Lookups lost per row written miss the requirement's one cycle in every pipe:
+  a partial row changed while every pipe is busy costs one lookup more in one
+  pipe (the specification, Slots), 4.002 per row in the base and 4.008 in the
+  final revision against 4.
 - The bench sweeps all 65,536 hashes only for sizes 3 and 7, and sets the
   group commands' reserved bits all at once.
 - The DRC deck samples windows; the SRAMs' views are typical only, so timing
