@@ -1671,7 +1671,9 @@ Results
 
 The record runs of ``lpm_pipe_lp`` and ``lpm_top_lp`` (``runs/r24_low_power.rst``)
 give the partition 25.6 mW and the top 118.3 mW, 37.6% and 34.3% below the final
-revision, against goals of 37.0 and 162.0 mW.
+revision, against goals of 37.0 and 162.0 mW. With the top laid out again after
+the AXI slave's change (``runs/r25_axi_reset.rst``) the top gives 118.4 mW
+against the final top's 180.1 mW.
 
 .. list-table:: Power before and after (mW, sign-off figures)
    :header-rows: 1

@@ -272,3 +272,15 @@ break. A figure the record does not give reads "not recorded".
      - 3,004.4 (partition), 3,410.2 (top)
      - partition PASS at 25.6 mW (goal 37.0), top 118.3 mW (goal 162.0) failing the mutants alone, 25 of 30,
        pending row; the four earlier partitions signed off again with record passing
+   * - r25_axi_reset
+     - every top (base, final, speed grade, rehearsal, derivative, low-power)
+     - sign-off (record)
+     - +55.0, +88.2, +57.0, +88.2, +104.9, +80.0
+     - 0
+     - +13.4, +11.4, +12.7, +11.4, +12.6, +11.3
+     - not recorded
+     - 0
+     - 3,460.5, 3,439.8, 3,445.4, 3,439.8, 3,554.8, 3,443.8
+     - the AXI write taken by one register and the response valids masked by the reset pin, the low-power
+       top's abstract without SYMMETRY: every top laid out again, each OPEN on its mutant row alone (25 of
+       30), five partitions PASS with record passing; own checks 47 of 47

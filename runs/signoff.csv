@@ -77,90 +77,90 @@ lpm_pipe_lp,wire_length_um,208631
 lpm_top,bench_lookups_lost_per_row,4.002
 lpm_top,bench_lookups_per_cycle,4
 lpm_top,bench_max_latency_cycles,8
-lpm_top,cell_area_um2,3401.54
+lpm_top,cell_area_um2,3460.55
 lpm_top,core_area_um2,76116.5
 lpm_top,die_area_um2,76745.4
-lpm_top,excepted_endpoints,2351
-lpm_top,exceptions,5
-lpm_top,hold_slack_ns,0.011845
+lpm_top,excepted_endpoints,2352
+lpm_top,exceptions,6
+lpm_top,hold_slack_ns,0.013398
 lpm_top,period_ns,1
-lpm_top,power_mw,176.958
-lpm_top,setup_slack_ns,0.060913
-lpm_top,synth_cells,17680
-lpm_top,timed_endpoints,38871
-lpm_top,wire_length_um,267980
+lpm_top,power_mw,176.995
+lpm_top,setup_slack_ns,0.055015
+lpm_top,synth_cells,17573
+lpm_top,timed_endpoints,38878
+lpm_top,wire_length_um,272976
 lpm_top_2x2,bench_lookups_lost_per_row,4.008
 lpm_top_2x2,bench_lookups_per_cycle,4
 lpm_top_2x2,bench_max_latency_cycles,10
-lpm_top_2x2,cell_area_um2,3579.29
+lpm_top_2x2,cell_area_um2,3554.78
 lpm_top_2x2,core_area_um2,76082.1
 lpm_top_2x2,die_area_um2,76708.3
-lpm_top_2x2,excepted_endpoints,2357
-lpm_top_2x2,exceptions,5
-lpm_top_2x2,hold_slack_ns,0.009371
+lpm_top_2x2,excepted_endpoints,2358
+lpm_top_2x2,exceptions,6
+lpm_top_2x2,hold_slack_ns,0.012602
 lpm_top_2x2,period_ns,1
-lpm_top_2x2,power_mw,180.283
-lpm_top_2x2,setup_slack_ns,0.118053
-lpm_top_2x2,synth_cells,17859
-lpm_top_2x2,timed_endpoints,39105
-lpm_top_2x2,wire_length_um,281170
+lpm_top_2x2,power_mw,180.114
+lpm_top_2x2,setup_slack_ns,0.104944
+lpm_top_2x2,synth_cells,17673
+lpm_top_2x2,timed_endpoints,39112
+lpm_top_2x2,wire_length_um,276916
 lpm_top_eco1,bench_lookups_lost_per_row,4.008
 lpm_top_eco1,bench_lookups_per_cycle,4
 lpm_top_eco1,bench_max_latency_cycles,10
-lpm_top_eco1,cell_area_um2,3438.14
+lpm_top_eco1,cell_area_um2,3439.79
 lpm_top_eco1,core_area_um2,76116.5
 lpm_top_eco1,die_area_um2,76745.4
-lpm_top_eco1,excepted_endpoints,2357
-lpm_top_eco1,exceptions,5
-lpm_top_eco1,hold_slack_ns,0.011018
+lpm_top_eco1,excepted_endpoints,2358
+lpm_top_eco1,exceptions,6
+lpm_top_eco1,hold_slack_ns,0.011358
 lpm_top_eco1,period_ns,1
-lpm_top_eco1,power_mw,180.208
-lpm_top_eco1,setup_slack_ns,0.087042
-lpm_top_eco1,synth_cells,17859
-lpm_top_eco1,timed_endpoints,39105
-lpm_top_eco1,wire_length_um,270237
+lpm_top_eco1,power_mw,180.1
+lpm_top_eco1,setup_slack_ns,0.088152
+lpm_top_eco1,synth_cells,17673
+lpm_top_eco1,timed_endpoints,39112
+lpm_top_eco1,wire_length_um,269447
 lpm_top_fast,bench_lookups_lost_per_row,4.008
 lpm_top_fast,bench_lookups_per_cycle,4
 lpm_top_fast,bench_max_latency_cycles,10
-lpm_top_fast,cell_area_um2,3429.9
+lpm_top_fast,cell_area_um2,3445.44
 lpm_top_fast,core_area_um2,76116.5
 lpm_top_fast,die_area_um2,76745.4
-lpm_top_fast,excepted_endpoints,2357
-lpm_top_fast,exceptions,5
-lpm_top_fast,hold_slack_ns,0.01289
+lpm_top_fast,excepted_endpoints,2358
+lpm_top_fast,exceptions,6
+lpm_top_fast,hold_slack_ns,0.012739
 lpm_top_fast,period_ns,0.909
-lpm_top_fast,power_mw,197.124
-lpm_top_fast,setup_slack_ns,0.066463
-lpm_top_fast,synth_cells,17655
-lpm_top_fast,timed_endpoints,39105
-lpm_top_fast,wire_length_um,270496
+lpm_top_fast,power_mw,196.977
+lpm_top_fast,setup_slack_ns,0.056977
+lpm_top_fast,synth_cells,17790
+lpm_top_fast,timed_endpoints,39112
+lpm_top_fast,wire_length_um,273884
 lpm_top_final,bench_lookups_lost_per_row,4.008
 lpm_top_final,bench_lookups_per_cycle,4
 lpm_top_final,bench_max_latency_cycles,10
-lpm_top_final,cell_area_um2,3438.14
+lpm_top_final,cell_area_um2,3439.79
 lpm_top_final,core_area_um2,76116.5
 lpm_top_final,die_area_um2,76745.4
-lpm_top_final,excepted_endpoints,2357
-lpm_top_final,exceptions,5
-lpm_top_final,hold_slack_ns,0.011018
+lpm_top_final,excepted_endpoints,2358
+lpm_top_final,exceptions,6
+lpm_top_final,hold_slack_ns,0.011358
 lpm_top_final,period_ns,1
-lpm_top_final,power_mw,180.183
-lpm_top_final,setup_slack_ns,0.087042
-lpm_top_final,synth_cells,17859
-lpm_top_final,timed_endpoints,39105
-lpm_top_final,wire_length_um,270237
+lpm_top_final,power_mw,180.077
+lpm_top_final,setup_slack_ns,0.088152
+lpm_top_final,synth_cells,17673
+lpm_top_final,timed_endpoints,39112
+lpm_top_final,wire_length_um,269447
 lpm_top_lp,bench_lookups_lost_per_row,4.008
 lpm_top_lp,bench_lookups_per_cycle,4
 lpm_top_lp,bench_max_latency_cycles,10
-lpm_top_lp,cell_area_um2,3410.23
+lpm_top_lp,cell_area_um2,3443.81
 lpm_top_lp,core_area_um2,76116.5
 lpm_top_lp,die_area_um2,76745.4
-lpm_top_lp,excepted_endpoints,2357
-lpm_top_lp,exceptions,5
-lpm_top_lp,hold_slack_ns,0.010279
+lpm_top_lp,excepted_endpoints,2358
+lpm_top_lp,exceptions,6
+lpm_top_lp,hold_slack_ns,0.011271
 lpm_top_lp,period_ns,1
-lpm_top_lp,power_mw,118.333
-lpm_top_lp,setup_slack_ns,0.084664
-lpm_top_lp,synth_cells,17859
-lpm_top_lp,timed_endpoints,39105
-lpm_top_lp,wire_length_um,268679
+lpm_top_lp,power_mw,118.411
+lpm_top_lp,setup_slack_ns,0.079996
+lpm_top_lp,synth_cells,17673
+lpm_top_lp,timed_endpoints,39112
+lpm_top_lp,wire_length_um,269796

@@ -40,10 +40,17 @@ with an empty build folder gave these verdicts, the base top OPEN on its
 partitions passed and the five tops failed on the mutant row alone, 25 of 30
 against a bar of 26, which `--release` does not let a pending row hold open.
 
+After release 1.4 the top's AXI slave and command buffer changed in every
+revision (see RTL freeze), so every top was laid out again and signed off again
+with `--record` in the working build, after its partition's run had passed
+(record `runs/r25_axi_reset.rst`). The tops' verdicts and figures below are
+those runs'; the own checks passed 47 of 47 in that build. No clean `make
+signoff` has been made of the changed tops.
+
 | configuration | level | revision | verdict |
 |---|---|---|---|
 | `lpm_pipe` | partition | base | SIGNOFF PASS |
-| `lpm_top` | top | base | SIGNOFF PASS, mutants 26 of 30; OPEN on the pending `tool:` row when the prover runs out of time (see below) |
+| `lpm_top` | top | base | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row: the prover ran out of time on the equivalent mutant (see below); SIGNOFF PASS with 26 of 30 in runs where it decides it |
 | `lpm_pipe_final` | partition | final | SIGNOFF PASS |
 | `lpm_top_final` | top | final | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 | `lpm_pipe_fast` | partition | speed grade | SIGNOFF PASS at 909 ps, with `frozen` (pins, pin order, outline of the final partition) |
@@ -52,11 +59,12 @@ against a bar of 26, which `--release` does not let a pending row hold open.
 | `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 | `lpm_top_2x2` | top | two-row derivative | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row; the partition is `lpm_pipe_final`'s; own floorplan check open on the channel between the rows |
 | `lpm_pipe_lp` | partition | low-power | SIGNOFF PASS at 25.6 mW (goal 37.0 mW), record run of `runs/r24_low_power.rst`, working build |
-| `lpm_top_lp` | top | low-power | 118.3 mW (goal 162.0 mW); failed on the mutants alone, 25 of 30 (bar 26), now a pending `tool:` row; working build |
+| `lpm_top_lp` | top | low-power | SIGNOFF OPEN at 118.4 mW (goal 162.0 mW), mutants 25 of 30 (bar 26), pending `tool:` row; record run of `runs/r25_axi_reset.rst`, working build |
 
 The low-power revision's rows come from its record runs in the working build
-(`runs/r24_low_power.rst`), not yet from a clean `make signoff`. Release 1.5,
-which adds it, has not been made.
+(`runs/r24_low_power.rst` for the partition, `runs/r25_axi_reset.rst` for the
+top), not yet from a clean `make signoff`. Release 1.5, which adds it, has not
+been made.
 
 The open item is the same at every top. The top's mutant draw holds a mutant
 of the short table's length compare that is equivalent (the compare is
@@ -113,10 +121,12 @@ SRAMs (the top is in `doc/lpm_top_lp.png`). The final revision's SRAMs drew
 their Liberty clock power on every edge, enabled or not, 21.5 mW of the
 partition's 41.1 mW. A clock gate ahead of each macro, enabled by its chip
 enable and with `scan_en` as test enable, brings the partition to 25.6 mW and
-the top to 118.3 mW, with the final revision's function, latency, outline,
+the top to 118.4 mW, with the final revision's function, latency, outline,
 places and pins (`eco/lp_rtl.patch`, `make lp`). The partition's update-bus and
 read-back budgets are 420 and 640 ps outside, from the top's measured share,
-its clock gates are LVT, and its abstract states `SYMMETRY X`. The breakdown,
+its clock gates are LVT, and its abstract states `SYMMETRY X`; the top keeps
+the final revision's RVT clock gates and its abstract states no symmetry, which
+`scripts/check_identity` checks. The breakdown,
 plan and budgets are in the specification (Low-power revision), the review in
 the design review (L1 to L10).
 
@@ -130,6 +140,10 @@ the design review (L1 to L10).
 | top, four partitions | 164.42 | 102.55 |
 | top, its own | 15.76 | 15.78 |
 | top | 180.18 | 118.33 |
+
+The breakdown is that of the record runs of `runs/r24_low_power.rst`
+(`scripts/power_breakdown`). The tops laid out again in `runs/r25_axi_reset.rst`
+draw 180.08 and 118.41 mW.
 
 ### Spare cells and the rehearsal
 
@@ -218,7 +232,12 @@ Releases 1.2 to 1.4 change no RTL of either revision: the spares are placed by
 the layout flow, the rehearsal's RTL and bench are patches on the final
 revision in `eco/`, applied to a copy under `build/eco1/src`, and the speed
 grade and the two-row derivative take the final revision's RTL and bench as
-they are.
+they are. After release 1.4 the top's AXI slave and command buffer changed in
+every revision: one register takes the write handshake, so that a master reset
+inside an edge's setup window cannot leave half a push in the command buffer,
+and the response valids are masked by `axi_rst_n` itself, so that they are low
+from its fall on. The partition's RTL is unchanged, and every top was laid out
+again (record `runs/r25_axi_reset.rst`).
 
 The constraints changed after the freeze for one reason: every mode held
 `scan_en` constant, so its tree was timed in no mode. The shift mode now
@@ -228,33 +247,34 @@ and partition places are unchanged.
 
 ## Targets and results
 
-Sign-off figures are from the record runs of release 1.2
+Sign-off figures of the partitions are from the record runs of release 1.2
 (`runs/r16_spares_eco.rst`) for the base and final revisions, from those of
-`runs/r20_speed_grade.rst` for the speed grade and from `runs/r22_two_row.rst`
-for the two-row derivative, whose partition figures are the final revision's;
-flat timing is `scripts/flat_timing` on the same final netlists (`make
-checks`). Figures through the SRAMs rest on their typical-only views and are estimates. The
+`runs/r20_speed_grade.rst` for the speed grade and of `runs/r24_low_power.rst`
+for the low-power revision; the derivative's partition figures are the final
+revision's. Those of every top are from the record runs of
+`runs/r25_axi_reset.rst`, and flat timing and the floorplan check's figures are
+`make checks` on the same netlists and DEFs in that working build. Figures through the SRAMs rest on their typical-only views and are estimates. The
 rehearsal's figures are in the table above.
 
 | target | specification | base | final | speed grade | two-row derivative | low-power |
 |---|---|---|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +60.9 ps (top), +42.4 ps flat | +69.9 ps (partition), +87.0 ps (top), +66.4 ps flat | +10.8 ps (partition), +66.5 ps (top), +48.1 ps flat, at 909 ps | +118.1 ps (top), +85.3 ps flat | +16.4 ps (partition), +84.7 ps (top), +69.8 ps flat |
-| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +11.8 ps (top), +10.8 ps flat | +10.2 ps (partition), +11.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +33.1 / +12.9 ps (top), +31.1 / +11.4 ps flat | SS +23.0 / FF +9.4 ps (top), +22.2 / +11.0 ps flat | SS +34.6 / FF +10.4 ps (partition), +30.0 / +10.3 ps (top), +30.4 / +10.9 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,003 ps, hold +116.5 / +46.8 ps (SS / FF), slew 251.2 ps at 22,269 SE pins | flat: setup +3,971 ps, hold +100.3 / +28.0 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +4,281 ps, hold +105.9 / +40.4 ps, slew 287.4 ps at 24,795 SE pins | flat: setup +4,305 ps, hold +98.8 / +38.4 ps, slew 254.9 ps at 24,795 SE pins | flat: setup +3,780 ps, hold +132.9 / +60.3 ps, slew 272.9 ps at 24,827 SE pins |
-| partition clock against the top's | within 30 ps | 27.6 ps late (SS), 26.1 ps late (FF) | 21.4 ps late (SS), 12.1 ps late (FF) | 17.0 ps late (SS), 19.1 ps late (FF) | 14.4 ps late (SS and FF, flat) | 22.0 ps early (SS), 19.3 ps late (FF), flat |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +55.0 ps (top), +41.1 ps flat | +69.9 ps (partition), +88.2 ps (top), +80.0 ps flat | +10.8 ps (partition), +57.0 ps (top), +42.2 ps flat, at 909 ps | +104.9 ps (top), +85.3 ps flat | +16.4 ps (partition), +80.0 ps (top), +69.8 ps flat |
+| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +13.4 ps (top), +11.3 ps flat | +10.2 ps (partition), +11.4 ps (top), +11.0 ps flat in the functional mode and +2.6 ps in shift (`rst_n` into a command-buffer register through the test bypass) | SS +30.4 / FF +7.4 ps (partition), +32.1 / +12.7 ps (top), +31.1 / +11.4 ps flat | SS +28.6 / FF +12.6 ps (top), +29.8 / +11.0 ps flat | SS +34.6 / FF +10.4 ps (partition), +29.7 / +11.3 ps (top), +29.8 / +10.9 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,057 ps, hold +123.6 / +51.3 ps (SS / FF), slew 251.2 ps at 22,270 SE pins | flat: setup +4,215 ps, hold +102.5 / +37.4 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +4,399 ps, hold +122.5 / +50.9 ps, slew 287.4 ps at 24,796 SE pins | flat: setup +4,278 ps, hold +100.8 / +36.4 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +3,645 ps, hold +121.8 / +50.2 ps, slew 272.9 ps at 24,828 SE pins |
+| partition clock against the top's | within 30 ps | 27.3 ps early (SS), 23.5 ps late (FF), flat | 26.4 ps early (SS), 16.4 ps early (FF), flat | 22.6 ps early (SS), 20.3 ps late (FF), flat | 14.9 ps early (SS), 10.7 ps late (FF), flat | 25.1 ps early (SS), 13.0 ps late (FF), flat |
 | throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 | 4.000 |
 | latency | at most 10 cycles | 8 | 10 | 10 | 10 | 10 |
 | lookups lost per row written | 1 per pipe, 4 per engine | 4.002, missed: one lookup more for each partial row changed under full load | 4.008, missed as in the base | 4.008, missed | 4.008, missed | 4.008, missed |
-| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.57% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.63% VDD, 0.79% VSS (at the command buffer) | partition 0.51%, top 0.52% (worst rail) |
-| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.1 mW in all, 44.9 mW a partition | 180.3 mW in all | 118.3 mW in all, 25.6 mW a partition (goals 162.0 and 37.0) |
-| SLVT share | at most 32% of cells | 4.4% partition, 5.6% top | 4.5% partition, 4.3% top | 5.5% partition, 5.2% top | 3.5% top | 3.1% partition, 4.5% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 551 of 5,986 tracks | 581 of 5,986 tracks | 606 of 5,986 tracks | 532 of 3,171 tracks | 564 of 5,986 tracks |
+| static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.58% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.52% VDD, 0.79% VSS (at the command buffer) | partition 0.51%, top 0.52% (worst rail) |
+| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.1 mW in all, 41.1 mW a partition | 197.0 mW in all, 44.9 mW a partition | 180.1 mW in all | 118.4 mW in all, 25.6 mW a partition (goals 162.0 and 37.0) |
+| SLVT share | at most 32% of cells | 4.4% partition, 3.6% top | 4.5% partition, 4.2% top | 5.5% partition, 5.2% top | 3.7% top | 3.1% partition, 6.1% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 634 of 5,986 tracks | 622 of 5,986 tracks | 627 of 5,986 tracks | 553 of 3,171 tracks | 603 of 5,986 tracks |
 | partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed | the final partition | 55.5% with the spares and the eight gates |
 | outline | near 2:1 (the row), channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` | die 202.93 x 378.00 um (1:1.86), 76,708 um2; channels 18.90 um between the rows (over the 12 um limit, open) and 11.98 um within them | identical to the final revision, by `scripts/check_identity` |
 | scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,680 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,859 of the top's own; the same spares | 12,336 per partition, 17,655 of the top's own; the same spares | the final partition; 17,859 of the top's own; 462 spares at the top | 12,407 per partition, 17,859 of the top's own; the same spares |
-| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 97.8% (top) | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) | as the final revision | as the final revision | 99.5% / 99.0% (partition), 99.7% / 97.9% (top) |
-| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 26 / 18 (top) in the record run, 25 when the prover runs out of time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open | 29 / 18 (partition); 25 / 18 (top), open |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,573 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,673 of the top's own; the same spares | 12,336 per partition, 17,790 of the top's own; the same spares | the final partition; 17,673 of the top's own; 462 spares at the top | 12,407 per partition, 17,673 of the top's own; the same spares |
+| coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 98.0% (top) | 99.5% / 99.0% (partition), 99.7% / 98.1% (top) | as the final revision | as the final revision | 99.5% / 99.0% (partition), 99.7% / 98.1% (top) |
+| mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 25 / 18 (top), open, 26 when the prover decides the equivalent mutant in time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open | 29 / 18 (partition); 25 / 18 (top), open |
 
 ### Open items
 
@@ -300,7 +320,8 @@ rehearsal's figures are in the table above.
   the row) from a spare (review W5).
 - `make handoff` ships the base, final, speed-grade, derivative and low-power view sets (the last not yet made);
   it takes no change from `build/ECO`.
-- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps):
+- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps,
+  +55.0 ps in the layout of r25):
   the repair on global routes sized the update engine's cone toward its 10 ps
   margin (record r19). The base and final revisions keep that setting, which
   meets every limit; the speed grade keeps 20 ps.
@@ -337,8 +358,9 @@ against the top's, the proof of the short table's equivalent mutant,
 `scripts/check_identity` between the revisions, between the final revision
 and the speed grade and between the final and the rehearsal top, the check
 that the derivative read the final partition's views, and the ECO stage's
-refusal of a patch that the spares can't serve, and the low-power partition
-compared with the final one cycle by cycle); it prints every
+refusal of a patch that the spares can't serve, the low-power partition
+compared with the final one cycle by cycle, and the check that the AXI
+master's pins reach the slave's registers alone); it prints every
 verdict, each build as a step of its own, and fails at the end if any step
 failed. `make handoff` then writes the five view sets (see the integration
 notes). `make record` renews `runs/signoff.csv`, each partition before its
