@@ -442,14 +442,15 @@ Resets
    * - AXI reset alone
      - ``s_axi_bvalid`` and ``s_axi_rvalid`` are low from the pin's fall on.
        Counting the first ``axi_clk`` edge that samples ``axi_rst_n`` low as
-       edge 1, the ready outputs are low from edge 2 on, and at edge 3 the slave
-       is cleared: a transaction in progress is dropped with its response,
-       ``s_axi_bresp``, ``s_axi_rresp`` and ``s_axi_rdata`` read OKAY and 0, and
-       a half-written command is dropped (the holding registers read 0). A push
-       is recorded whole or not at all, even where its valids fall at the edge
-       at which its ready is high, and a push whose write was taken executes
-       even where the reset drops its write response. Commands already pushed stay in the buffer
-       and execute, and lookups go on.
+       edge 1, the ready outputs fall after edge 2, so edge 3 and every later
+       edge of the reset sample them low, and at edge 3 the slave is cleared: a
+       transaction in progress is dropped with its response, ``s_axi_bresp``,
+       ``s_axi_rresp`` and ``s_axi_rdata`` read OKAY and 0, and a half-written
+       command is dropped (the holding registers read 0). A push is recorded
+       whole or not at all, even where its valids fall at the edge at which its
+       ready is high, and a push whose write was taken executes even where the
+       reset drops its write response. Commands already pushed stay in the
+       buffer and execute, and lookups go on.
    * - both together
      - as a core reset, and the slave starts from reset
 
