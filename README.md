@@ -328,6 +328,15 @@ rehearsal's figures are in the table above.
 - The top's worst `axi_clk` path at the speed grade runs through a copy of the
   reset's test bypass that the false path does not name (review V5); it is
   timed though false, so that figure is pessimistic.
+- The AXI slave's `write_taken_q` samples the master's valids, which an
+  asynchronous AXI reset may move inside its setup window. It has one
+  `axi_clk` cycle to settle before the registers behind it sample it, with no
+  second stage; no failure rate for it has been computed.
+- The slave's write-decode and read-channel registers also take the master's
+  pins, several at one edge, and can disagree at an AXI reset. They are argued
+  harmless, not proved: nothing outside the slave takes them
+  (`scripts/reset_cones`), and the synchronized reset clears them before a
+  handshake could follow, given the interface's four-cycle reset.
 - Lookups lost per row written miss the requirement's one cycle in every pipe:
   a partial row changed while every pipe is busy costs one lookup more in one
   pipe (the specification, Slots), 4.002 per row in the base and 4.008 in the
