@@ -862,6 +862,8 @@ package lpm_bench_pkg;
         bench_error($sformatf("STATUS reads %h", data));
         return;
       end
+      if (data[9] && !data[8])
+        bench_error($sformatf("STATUS %h: clearing without busy", data));
       must_clear = read_issue_edge >= core_fall_edge + 6 &&
                    (core_pin_low || read_done_edge < core_rise_edge + CLEAR_SLOTS);
       must_not_clear = !core_pin_low && !any_clearing() && read_issue_edge > last_ready_rise() + 2;
@@ -1629,6 +1631,20 @@ package lpm_bench_pkg;
       wait_lookups();
       idle_cycles(50);
 
+      // a STATUS read taken at each of the first edges of a core reset
+      for (int delay = 0; delay < 8; delay++) begin
+        fork
+          reg_read(STATUS, data);
+          begin
+            idle_cycles(delay);
+            core_reset_now();
+          end
+        join
+        idle_cycles(8);
+        core_reset_release();
+        wait_clear();
+      end
+
       // the first refusal after a core reset keeps its row and cause, on every path
       // by which the engine refuses
       for (int refusal = 0; refusal < 11; refusal++)
@@ -1924,6 +1940,13 @@ package lpm_bench_pkg;
       if (!data[8])
         bench_error($sformatf("STATUS %h read after a push's response does not count the push", data));
       wait_idle();
+      add_route(200, 1'b0, 24, ip(10, 7, 2, 0), 504);
+      reg_read(STATUS, data, 0, 1'b1);
+      if (!data[8])
+        bench_error($sformatf("STATUS %h read one cycle after a push's response does not count the push", data));
+      wait_idle();
+      expect_all(200, 1'b0, 0, ip(10, 7, 2, 2), 4, 504);
+      wait_lookups();
 
       // back-pressure and channels apart
       reg_write(CMD1_LO, 32'h0abc_0000, 4'hF, 0, 0, 6);
