@@ -338,7 +338,16 @@ module lpm_axi_slave
   logic [31:0] error_word;
   logic [31:0] read_word;
 
-  assign status_word = {22'd0, core_clearing, engine_busy, free_rows};
+  // STATUS.busy covers every state that the interface counts as busy, each
+  // from the register that shows it first on the AXI side: rows counted out
+  // of the free rows (a push is counted there at its commit edge, two clk
+  // edges before the engine's own count sees it), a core reset or the clear
+  // (the synchronized core reset is seen here before the engine's registers
+  // change), and the engine's waiting or executing command.
+  logic status_busy;
+
+  assign status_busy = engine_busy | core_clearing | (free_rows != 8'd128);
+  assign status_word = {22'd0, core_clearing, status_busy, free_rows};
   assign error_word = {5'd0, err_cause, err_valid, err_index, err_count};
 
   always_comb begin
