@@ -402,8 +402,9 @@ names a two-word command, and returns SLVERR otherwise. A push that finds fewer
 free rows than the command needs returns SLVERR, pushes nothing and leaves the
 holding registers as they are. A push's last row and its commit enter the
 buffer at the edge after the handshake, the first edge at which the master can
-take the write response, so a STATUS read issued after that response counts
-it.
+take the write response, so a STATUS read taken after that response reads
+busy 1 until the command has executed, and counts its rows out of the free
+rows until after the engine has taken it.
 
 While a core reset or the table clear after it is in progress, the slave takes
 no write (``s_axi_awready`` and ``s_axi_wready`` stay low), and reads still

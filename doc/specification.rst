@@ -127,7 +127,11 @@ The slave's write ready is therefore high for one cycle, and one register
 (``write_taken_q``) takes the write at that edge; the response valid, the
 holding registers and a push's last row and commit all follow from it in the
 next cycle, and the command buffer's free rows count the commit at the edge
-that makes it. A write is so recorded whole or not at all. The master's pins
+that makes it. A write is so recorded whole or not at all. The slave forms
+``STATUS.busy`` from the engine's busy, rows counted out of the free rows and
+its own clearing term, so a push reads busy from its commit edge, two ``clk``
+edges before the engine counts it, and a core reset from the edge at which
+clearing first reads 1. The master's pins
 reach the slave's registers alone, which the AXI reset clears before anything
 else sees them (own check ``reset_cones``). The update engine runs on ``clk``,
 takes one command at a time, and checks every resource the command needs
@@ -222,7 +226,11 @@ synchronized reset synchronously, because the ASAP7 scan flops have no
 asynchronous reset. A reset pulse must last four cycles of its clock. The
 interface document gives what each reset does alone. Clock gates pass the
 clock during reset, so that gated registers such as the short table are
-cleared. In the test modes ``test_mode`` bypasses the synchronizers.
+cleared. In the test modes ``test_mode`` bypasses the synchronizers, so the
+reset pins reach the registers behind them directly. The functional
+constraints cut those paths, so the top's ECO stage also times hold with
+``test_mode`` at 1 and puts hold buffers right behind the pins' input buffers
+where a path from the pins misses, which lengthens paths from the pins alone.
 
 Scan is full. Chains are stitched by location after a first global placement,
 each in one clock domain. A partition has six chains on ``scan_in[5:0]`` and

@@ -53,12 +53,16 @@ run that hangs, and the last line of a passing run is ``BENCH PASS``.
        after each reset ends; the first lookups after the clear, on tenant 255
        and bucket 255 (the clear's last rows), must miss; the first refusal
        after a core reset keeps its row and cause, for each of the 11 ways in
-       which the engine refuses; 14 core resets in all, the one at the start
-       included, each timed to the edge as above
+       which the engine refuses; a STATUS read taken at each of the first eight
+       edges of a core reset, which may never show clearing 1 with busy 0; 22
+       core resets in all, the one at the start included, each timed to the edge
+       as above
    * - ``axi``
      - register map, SLVERR cases, ordering, back-pressure on B and R, AW and W
        in different cycles, pushes into a full buffer under full lookup load,
-       and response outputs held while their valid is low
+       a STATUS read taken one cycle after a push's response (busy 1, and the
+       push seen by the lookups after busy 0), and response outputs held while
+       their valid is low
    * - ``updates``
      - adds and deletes at every level, then 60 random commands, with every pipe
        busy in every cycle; prints ``lookups_lost_per_row`` and checks how the
