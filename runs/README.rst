@@ -284,3 +284,16 @@ break. A figure the record does not give reads "not recorded".
      - the AXI write taken by one register and the response valids masked by the reset pin, the low-power
        top's abstract without SYMMETRY: every top laid out again, each OPEN on its mutant row alone (25 of
        30), five partitions PASS with record passing; own checks 47 of 47
+   * - r26_status_busy
+     - every partition and top
+     - sign-off (record)
+     - +103.2, +99.7, +77.2, +99.7, +126.7, +70.6 (tops)
+     - 0
+     - +7.5, +12.0, +9.2, +12.0, +9.8, +9.4 (tops)
+     - not recorded
+     - 0
+     - 3,406.1, 3,442.3, 3,421.8, 3,442.3, 3,536.0, 3,454.6
+     - STATUS.busy formed from the engine's busy, the free rows and the clearing term; the top's ECO round
+       mends hold with test_mode at 1 behind the reset pins (the low-power top's flat hold had missed by
+       5.2 ps); every top laid out again, each OPEN on its mutant row alone (25 of 30), five partitions
+       PASS; own checks 47 of 47

@@ -41,11 +41,12 @@ partitions passed and the five tops failed on the mutant row alone, 25 of 30
 against a bar of 26, which `--release` does not let a pending row hold open.
 
 After release 1.4 the top's AXI slave and command buffer changed in every
-revision (see RTL freeze), so every top was laid out again and signed off again
-with `--record` in the working build, after its partition's run had passed
-(record `runs/r25_axi_reset.rst`). The tops' verdicts and figures below are
-those runs'; the own checks passed 47 of 47 in that build. No clean `make
-signoff` has been made of the changed tops.
+revision (see RTL freeze), and the top's ECO stage now also mends hold with
+`test_mode` at 1, so every top was laid out again and signed off again with
+`--record` in the working build, after its partition's run had passed (records
+`runs/r25_axi_reset.rst` and, the latest, `runs/r26_status_busy.rst`). The
+verdicts and figures below are those of r26; the own checks passed 47 of 47 in
+that build. No clean `make signoff` has been made of the changed tops.
 
 | configuration | level | revision | verdict |
 |---|---|---|---|
@@ -58,12 +59,11 @@ signoff` has been made of the changed tops.
 | `lpm_pipe_eco1` | partition | rehearsal | SIGNOFF PASS, with `frozen` (base layers, pins, pin order, outline, V5 and every layer above), `equiv` and `rtl` against the changed RTL |
 | `lpm_top_eco1` | top | rehearsal | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row |
 | `lpm_top_2x2` | top | two-row derivative | SIGNOFF OPEN, mutants 25 of 30 (bar 26), pending `tool:` row; the partition is `lpm_pipe_final`'s; own floorplan check open on the channel between the rows |
-| `lpm_pipe_lp` | partition | low-power | SIGNOFF PASS at 25.6 mW (goal 37.0 mW), record run of `runs/r24_low_power.rst`, working build |
-| `lpm_top_lp` | top | low-power | SIGNOFF OPEN at 118.4 mW (goal 162.0 mW), mutants 25 of 30 (bar 26), pending `tool:` row; record run of `runs/r25_axi_reset.rst`, working build |
+| `lpm_pipe_lp` | partition | low-power | SIGNOFF PASS at 25.7 mW (goal 37.0 mW), record run of `runs/r26_status_busy.rst`, working build |
+| `lpm_top_lp` | top | low-power | SIGNOFF OPEN at 118.4 mW (goal 162.0 mW), mutants 25 of 30 (bar 26), pending `tool:` row; record run of `runs/r26_status_busy.rst`, working build |
 
 The low-power revision's rows come from its record runs in the working build
-(`runs/r24_low_power.rst` for the partition, `runs/r25_axi_reset.rst` for the
-top), not yet from a clean `make signoff`. Release 1.5, which adds it, has not
+(`runs/r26_status_busy.rst`), not yet from a clean `make signoff`. Release 1.5, which adds it, has not
 been made.
 
 The open item is the same at every top. The top's mutant draw holds a mutant
@@ -120,7 +120,7 @@ The low-power partition with its clock gates highlighted, beside the eight
 SRAMs (the top is in `doc/lpm_top_lp.png`). The final revision's SRAMs drew
 their Liberty clock power on every edge, enabled or not, 21.5 mW of the
 partition's 41.1 mW. A clock gate ahead of each macro, enabled by its chip
-enable and with `scan_en` as test enable, brings the partition to 25.6 mW and
+enable and with `scan_en` as test enable, brings the partition to 25.7 mW and
 the top to 118.4 mW, with the final revision's function, latency, outline,
 places and pins (`eco/lp_rtl.patch`, `make lp`). The partition's update-bus and
 read-back budgets are 420 and 640 ps outside, from the top's measured share,
@@ -142,8 +142,8 @@ the design review (L1 to L10).
 | top | 180.18 | 118.33 |
 
 The breakdown is that of the record runs of `runs/r24_low_power.rst`
-(`scripts/power_breakdown`). The tops laid out again in `runs/r25_axi_reset.rst`
-draw 180.08 and 118.41 mW.
+(`scripts/power_breakdown`). In the record runs of `runs/r26_status_busy.rst`
+the partitions draw 41.10 and 25.67 mW, and the tops 180.24 and 118.39 mW.
 
 ### Spare cells and the rehearsal
 
@@ -237,7 +237,11 @@ every revision: one register takes the write handshake, so that a master reset
 inside an edge's setup window cannot leave half a push in the command buffer,
 and the response valids are masked by `axi_rst_n` itself, so that they are low
 from its fall on. The partition's RTL is unchanged, and every top was laid out
-again (record `runs/r25_axi_reset.rst`).
+again (record `runs/r25_axi_reset.rst`). Then the STATUS word's busy bit took
+the free rows and the slave's clearing term as well as the engine's busy, so
+that a read taken after a push's response, or one that reads clearing 1, reads
+busy 1; every top was laid out again once more (record
+`runs/r26_status_busy.rst`).
 
 The constraints changed after the freeze for one reason: every mode held
 `scan_en` constant, so its tree was timed in no mode. The shift mode now
@@ -251,28 +255,29 @@ Sign-off figures of the partitions are from the record runs of release 1.2
 (`runs/r16_spares_eco.rst`) for the base and final revisions, from those of
 `runs/r20_speed_grade.rst` for the speed grade and of `runs/r24_low_power.rst`
 for the low-power revision; the derivative's partition figures are the final
-revision's. Those of every top are from the record runs of
-`runs/r25_axi_reset.rst`, and flat timing and the floorplan check's figures are
+revision's. The partitions' record runs of `runs/r26_status_busy.rst` gave the
+same figures but for power, which moved by 0.03 mW at most. Those of every top are from the record runs of
+`runs/r26_status_busy.rst`, and flat timing and the floorplan check's figures are
 `make checks` on the same netlists and DEFs in that working build. Figures through the SRAMs rest on their typical-only views and are estimates. The
 rehearsal's figures are in the table above.
 
 | target | specification | base | final | speed grade | two-row derivative | low-power |
 |---|---|---|---|---|---|---|
-| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +55.0 ps (top), +41.1 ps flat | +69.9 ps (partition), +88.2 ps (top), +80.0 ps flat | +10.8 ps (partition), +57.0 ps (top), +42.2 ps flat, at 909 ps | +104.9 ps (top), +85.3 ps flat | +16.4 ps (partition), +80.0 ps (top), +69.8 ps flat |
-| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +13.4 ps (top), +11.3 ps flat | +10.2 ps (partition), +11.4 ps (top), +11.0 ps flat in the functional mode and +2.6 ps in shift (`rst_n` into a command-buffer register through the test bypass) | SS +30.4 / FF +7.4 ps (partition), +32.1 / +12.7 ps (top), +31.1 / +11.4 ps flat | SS +28.6 / FF +12.6 ps (top), +29.8 / +11.0 ps flat | SS +34.6 / FF +10.4 ps (partition), +29.7 / +11.3 ps (top), +29.8 / +10.9 ps flat |
-| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +4,057 ps, hold +123.6 / +51.3 ps (SS / FF), slew 251.2 ps at 22,270 SE pins | flat: setup +4,215 ps, hold +102.5 / +37.4 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +4,399 ps, hold +122.5 / +50.9 ps, slew 287.4 ps at 24,796 SE pins | flat: setup +4,278 ps, hold +100.8 / +36.4 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +3,645 ps, hold +121.8 / +50.2 ps, slew 272.9 ps at 24,828 SE pins |
-| partition clock against the top's | within 30 ps | 27.3 ps early (SS), 23.5 ps late (FF), flat | 26.4 ps early (SS), 16.4 ps early (FF), flat | 22.6 ps early (SS), 20.3 ps late (FF), flat | 14.9 ps early (SS), 10.7 ps late (FF), flat | 25.1 ps early (SS), 13.0 ps late (FF), flat |
+| clock | 1.0 GHz at SS, 0.63 V, 100 C; 1.1 GHz for the speed grade | setup slack +59.8 ps (partition), +103.2 ps (top), +88.2 ps flat | +69.9 ps (partition), +99.7 ps (top), +85.3 ps flat | +10.8 ps (partition), +77.2 ps (top), +48.1 ps flat, at 909 ps | +126.7 ps (top), +85.3 ps flat | +16.4 ps (partition), +70.6 ps (top), +69.8 ps flat |
+| hold, SS and FF | 8 ps uncertainty, at least +4 ps asked for the grade | +10.7 ps (partition), +7.5 ps (top), +7.5 ps flat | +10.2 ps (partition), +12.0 ps (top), +11.0 ps flat | SS +30.4 / FF +7.4 ps (partition), +30.5 / +9.2 ps (top), +30.7 / +10.3 ps flat | SS +26.5 / FF +9.8 ps (top), +26.7 / +9.8 ps flat | SS +34.6 / FF +10.4 ps (partition), +26.1 / +9.4 ps (top), +27.1 / +10.5 ps flat |
+| scan enable in shift | timed into every SE pin at 10 ns | flat: setup +3,858 ps, hold +115.4 / +47.8 ps (SS / FF), slew 251.2 ps at 22,270 SE pins | flat: setup +3,998 ps, hold +144.5 / +63.5 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +3,976 ps, hold +128.8 / +46.2 ps, slew 287.4 ps at 24,796 SE pins | flat: setup +4,336 ps, hold +94.7 / +39.5 ps, slew 254.9 ps at 24,796 SE pins | flat: setup +3,765 ps, hold +137.4 / +54.9 ps, slew 272.9 ps at 24,828 SE pins |
+| partition clock against the top's | within 30 ps | 23.9 ps early (SS), 12.6 ps late (FF), flat | 21.9 ps late (SS), 17.8 ps late (FF), flat | 14.1 ps early (SS), 11.8 ps late (FF), flat | 18.8 ps early (SS), 12.5 ps late (FF), flat | 18.1 ps early (SS), 14.2 ps late (FF), flat |
 | throughput | 4 lookups per cycle (goal at least 3.99) | 4.000 | 4.000 | 4.000, 4.4 G lookups/s | 4.000 | 4.000 |
 | latency | at most 10 cycles | 8 | 10 | 10 | 10 | 10 |
 | lookups lost per row written | 1 per pipe, 4 per engine | 4.002, missed: one lookup more for each partial row changed under full load | 4.008, missed as in the base | 4.008, missed | 4.008, missed | 4.008, missed |
 | static IR drop | 2.0% per rail in a partition, 1.0% at the top | partition 0.56% VDD, 0.52% VSS; top 0.52%, 0.51% | partition 0.63%, 0.58%; top 0.53%, 0.51% | partition 0.73%, top 0.58% (worst rail), SRAMs at 2.2 and 1.1 mW | top 0.52% VDD, 0.79% VSS (at the command buffer) | partition 0.51%, top 0.52% (worst rail) |
-| power (no target) | workload at TT | 177.0 mW in all, 40.3 mW a partition | 180.1 mW in all, 41.1 mW a partition | 197.0 mW in all, 44.9 mW a partition | 180.1 mW in all | 118.4 mW in all, 25.6 mW a partition (goals 162.0 and 37.0) |
-| SLVT share | at most 32% of cells | 4.4% partition, 3.6% top | 4.5% partition, 4.2% top | 5.5% partition, 5.2% top | 3.7% top | 3.1% partition, 6.1% top |
-| top M7 use | at most two thirds of the tracks, a third kept free | 634 of 5,986 tracks | 622 of 5,986 tracks | 627 of 5,986 tracks | 553 of 3,171 tracks | 603 of 5,986 tracks |
+| power (no target) | workload at TT | 176.9 mW in all, 40.3 mW a partition | 180.2 mW in all, 41.1 mW a partition | 197.0 mW in all, 44.9 mW a partition | 180.2 mW in all | 118.4 mW in all, 25.7 mW a partition (goals 162.0 and 37.0) |
+| SLVT share | at most 32% of cells | 4.4% partition, 4.3% top | 4.5% partition, 4.1% top | 5.5% partition, 6.4% top | 5.7% top | 3.1% partition, 8.9% top |
+| top M7 use | at most two thirds of the tracks, a third kept free | 608 of 5,986 tracks | 598 of 5,986 tracks | 617 of 5,986 tracks | 517 of 3,171 tracks | 603 of 5,986 tracks |
 | partition starting utilization | 50% base, about 54% final | 49.4%, 50.4% with the spares | 55.5%, 56.5% with the spares | 55.5%, 56.5% with the spares; 74.8% placed | the final partition | 55.5% with the spares and the eight gates |
 | outline | near 2:1 (the row), channels at most 12 um; goals 13,640 and 76,750 um2 | die 383.08 x 200.34 um (1.91:1), 76,745 um2; partition 77.92 x 174.96 um, 13,633 um2; channels 6.03 to 6.08 um | identical, by `scripts/check_identity` | identical to the final revision, by `scripts/check_identity` | die 202.93 x 378.00 um (1:1.86), 76,708 um2; channels 18.90 um between the rows (over the 12 um limit, open) and 11.98 um within them | identical to the final revision, by `scripts/check_identity` |
 | scan chains | at most 850 flip-flops, top no longer than partition | 721 (partition), 643 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) | 822 (partition), 644 (top) |
-| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,573 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,673 of the top's own; the same spares | 12,336 per partition, 17,790 of the top's own; the same spares | the final partition; 17,673 of the top's own; 462 spares at the top | 12,407 per partition, 17,673 of the top's own; the same spares |
+| cells | about 23,000 per partition (estimate) | 10,987 per partition, 17,555 of the top's own, as synthesized; 317 and 286 spares | 12,379 per partition, 17,712 of the top's own; the same spares | 12,336 per partition, 17,809 of the top's own; the same spares | the final partition; 17,712 of the top's own; 462 spares at the top | 12,407 per partition, 17,712 of the top's own; the same spares |
 | coverage | 90% of lines and branches | 99.4% / 98.8% (partition), 99.7% / 98.0% (top) | 99.5% / 99.0% (partition), 99.7% / 98.1% (top) | as the final revision | as the final revision | 99.5% / 99.0% (partition), 99.7% / 98.1% (top) |
 | mutants | 26 of 30, 14 of 20 in control | 27 / 19 (partition); 25 / 18 (top), open, 26 when the prover decides the equivalent mutant in time | 29 / 19 (partition); 25 / 18 (top), open | 29 / 19 (partition); 25 / 18 (top), open | the final partition's; 25 / 18 (top), open | 29 / 18 (partition); 25 / 18 (top), open |
 
@@ -320,11 +325,16 @@ rehearsal's figures are in the table above.
   the row) from a spare (review W5).
 - `make handoff` ships the base, final, speed-grade, derivative and low-power view sets (the last not yet made);
   it takes no change from `build/ECO`.
-- The base top lost 43 ps of setup against release 1.1 (+104.2 to +60.9 ps,
-  +55.0 ps in the layout of r25):
-  the repair on global routes sized the update engine's cone toward its 10 ps
-  margin (record r19). The base and final revisions keep that setting, which
-  meets every limit; the speed grade keeps 20 ps.
+- The base top's setup moves by tens of picoseconds between layouts with the
+  same settings (+104.2 ps at release 1.1, +60.9 at release 1.4, +55.0 in r25,
+  +103.2 in r26): the repair on global routes sizes the update engine's cone
+  only toward its 10 ps margin (record r19). The base and final revisions keep
+  that setting, which meets every limit; the speed grade keeps 20 ps.
+- The top's ECO stage mends test-mode hold only on paths from the reset pins
+  (`test_mode` at 1 with the functional clocks, which at hold match the scan
+  modes' edges and uncertainty). A test-mode-only hold miss of another form
+  would pass the flow and show first in flat timing and sign-off; none did in
+  r26.
 - The top's worst `axi_clk` path at the speed grade runs through a copy of the
   reset's test bypass that the false path does not name (review V5); it is
   timed though false, so that figure is pessimistic.
